@@ -1,0 +1,250 @@
+Orpine-CBFP specification
+=========================
+
+Orpine-CBFP is the complex block-floating-point lane array of the vector
+unit. It multiplies and accumulates 512-bit vectors of 16 complex elements
+that share one exponent per vector, as fronthaul block-floating-point
+compression delivers them, and drains the accumulators back into the
+register file as block-floating-point vectors.
+
+The design is one hardened tile, ``cbfp_tile``, placed 16 times in a 4x4
+array, and the top level ``cbfp_array``. Each tile is one lane and works on
+one complex element. The top holds the operand and result port registers,
+the operation sequencer with its hazard history and global stall, the
+block-exponent file with its minimum tree, and the AHB-Lite configuration
+registers. The compute clock ``clk`` runs at 983.04 MHz (eight times the
+122.88 MHz NR sample rate, 1017 ps in the constraints) and the fabric clock
+``hclk`` at 500 MHz, asynchronous to it. The kit is ASAP7.
+
+The ports and registers, and what each reset does, are in
+``interface.rst``. The Python model in ``model/cbfp_model.py`` is the
+reference for every result bit, and this document is the reference for the
+model.
+
+Number formats
+--------------
+
+A 512-bit vector holds 16 lanes. Lane ``l`` is in bits ``32l+31:32l``, with
+the real mantissa in the low half and the imaginary mantissa in the high
+half. Mantissas are two's-complement Q1.15 and each vector has one unsigned
+4-bit exponent ``e``, so a component ``m`` stands for ``m * 2^(e-15)``.
+
+============================  ==========================================  ============================
+Quantity                      Mantissa (per component)                    Exponent
+============================  ==========================================  ============================
+operand element               16 bits signed                              ``e_a`` or ``e_b``, 0 to 15
+product                       33 bits signed, weight of LSB ``2^(e_p-30)`` ``e_p``, 0 to 30
+accumulator                   40 bits signed, weight of LSB ``2^(F-30)``  frame ``F``, 0 to 31
+block exponent                                                            ``E``, -7 to 31 (6 bits)
+result element                16 bits signed, weight of LSB ``2^(e_r-15)`` ``e_r``, 0 to 15
+============================  ==========================================  ============================
+
+Operations
+----------
+
+``op_code`` selects the operation. ``A`` and ``B`` are the operand
+elements of one lane and ``k`` is ``op_acc``.
+
+======  ==================  ===============================================  ============
+Code    Name                Effect on accumulator ``k``                       ``e_p``
+======  ==================  ===============================================  ============
+000     multiply-add        ``acc += A * B``                                  ``e_a + e_b``
+001     conjugate multiply  ``acc += A * conj(B)``                            ``e_a + e_b``
+        -add
+010     drain               result port gets ``acc``; ``acc`` becomes empty
+011     no operation        nothing; the slot is issued as a bubble
+100     rotate-add +1       ``acc += A``                                      ``e_a``
+101     rotate-add +j       ``acc += j * A``                                  ``e_a``
+110     rotate-add -1       ``acc += -A``                                     ``e_a``
+111     rotate-add -j       ``acc += -j * A``                                 ``e_a``
+======  ==================  ===============================================  ============
+
+Products
+~~~~~~~~
+
+With ``A = a_r + j a_i`` and ``B = b_r + j b_i``, the 33-bit product
+components are exact integers:
+
+- multiply-add: ``p_r = a_r b_r - a_i b_i`` and ``p_i = a_r b_i + a_i b_r``
+- conjugate multiply-add: ``p_r = a_r b_r + a_i b_i`` and
+  ``p_i = a_i b_r - a_r b_i``
+- rotate-add: ``(p_r, p_i)`` is ``(a_r, a_i)``, ``(-a_i, a_r)``,
+  ``(-a_r, -a_i)`` or ``(a_i, -a_r)``, each times ``2^15``, so that the
+  product's scale is that of a multiply by 1.0 at ``e_b = 0``
+
+Rotation and conjugation are formed at product width, never in 16 bits,
+because ``-(-2^15)`` does not fit 16 bits. The largest magnitude is
+``2^31`` (``(-2^15)(-2^15) + (-2^15)(-2^15)``), which 33 bits hold. Rotate
+and no-operation codes read no ``B``.
+
+Accumulators and block exponents
+--------------------------------
+
+There are ``ACCUMULATORS`` accumulators (planned 8, accepted 6 to 16),
+each one 40-bit signed mantissa per component in every lane. Accumulator
+``k`` of all 16 lanes forms one block. For each block the top keeps the
+block exponent ``E_k``, the pending shift ``s_k`` and an empty flag. Every
+lane keeps the frame ``F_k`` of its own copy, which is the same in all
+lanes because every lane computes it from the same values.
+
+``E_k`` is the frame at which the block's largest component would have
+exactly ``H = 2`` redundant sign bits, and ``s_k = F_k - E_k`` is the left
+shift that would bring the stored mantissas there. The stored mantissas are
+never shifted in place; the shift is applied at the next update or drain.
+
+``E_k`` is held in 6 bits with a bias of 7 (code ``E_k + 7``, 0 to 38).
+We clamp it below at -7 because a smaller value changes nothing: an update
+aligns to at least ``e_p >= 0``, and a drain already gives ``e_r = 0`` at
+``E_k = -7``. Above ``E_k = 8`` every drain saturates, so the upper clamp
+only has to keep the frame in 5 bits. We put it at 31, where the frame
+stops growing and the 40-bit sums saturate instead. About 64 full-scale
+updates at ``e_p = 30`` reach it, so the testbench can.
+
+Redundant sign count
+~~~~~~~~~~~~~~~~~~~~
+
+The redundant sign count ``n(x)`` of a 40-bit value is the number of bits
+below bit 39 that equal bit 39, counted from bit 38 down to the first bit
+that differs. It lies in 0 to 39, and 0 and -1 give 39. A lane's count is
+the smaller of its two components' counts, and ``n_min`` is the smallest
+lane count of the array.
+
+Update
+~~~~~~
+
+For an update (multiply-add, conjugate multiply-add, rotate-add) of
+accumulator ``k`` with product ``(p_r, p_i)`` at exponent ``e_p``:
+
+1. If ``k`` is empty, the stored mantissas read as zero and the new frame
+   is ``F' = e_p``. Otherwise ``F' = max(E_k, e_p)``.
+2. The stored mantissa is shifted right by ``F' - F_k``. A negative amount
+   is a left shift, and it is never more than ``s_k``, so no bit is lost.
+3. The product is shifted right by ``F' - e_p``.
+4. Each component's two terms are added in 41 bits and the sum is
+   saturated to 40 bits (to ``-2^39`` or ``2^39 - 1``).
+5. The sums are written as accumulator ``k`` with ``F_k = F'`` and the
+   empty flag is cleared.
+6. The top takes ``n_min`` over the 16 lanes and writes
+   ``E_k = clamp(F' - n_min + 2, -7, 31)`` and ``s_k = F' - E_k``.
+
+Every right shift truncates toward minus infinity (an arithmetic shift).
+The lane computes ``d = e_p - F_k`` ahead of time. The stored shift is then
+``max(-s_k, d)``, the product shift is ``max(-s_k - d, 0)``, and
+``F' = F_k + max(-s_k, d)``, so ``s_k`` is the only late input.
+
+Why the sum fits: after step 6 every lane holds at least two redundant sign
+bits at ``E_k``, so an aligned stored mantissa is below ``2^37`` in
+magnitude, the aligned product is at most ``2^31``, and the sum is below
+``2^38``. Saturation in step 4 is reached only after ``E_k`` was clamped at
+31.
+
+``s_k`` lies in -1 to 37. The value -1 appears when the new sum has only
+one redundant sign bit, and the next update then shifts right by at least
+one.
+
+Drain
+~~~~~
+
+A drain of accumulator ``k`` gives the result exponent
+``e_r = min(E_k + 7, 15)``, which puts the largest lane in [0.5, 1) of the
+result scale whenever ``E_k`` is 8 or less. Each component ``x`` at frame
+``F_k`` becomes ``x * 2^(F_k - 30 - e_r + 15)`` in result units, that is a
+shift right by ``t = e_r + 15 - F_k`` (``t`` lies in -15 to 23):
+
+- ``t > 0``: round half to even at bit ``t``. With ``q = x >> t``, the
+  guard bit ``g = x[t-1]`` and the sticky bit ``s`` (any of ``x[t-2:0]``
+  set), the rounded value is ``q + 1`` when ``g`` and (``s`` or ``q`` is
+  odd), else ``q``.
+- ``t <= 0``: the value is ``x * 2^(-t)``, which is exact.
+
+The value is then saturated to -32768 to 32767, and the lane flags each
+component that saturated. A drain of an empty accumulator gives zero
+mantissas, ``e_r = 0`` and no saturation. Either way the accumulator is
+empty afterwards. ``E_k`` and ``s_k`` keep their values, and an empty
+accumulator ignores them.
+
+Example: after one multiply-add of ``A = B = (0x4000, 0)`` at
+``e_a = e_b = 0`` into an empty accumulator, ``p_r = 2^28`` at ``F' = 0``.
+``n = 10``, so ``E_k = 0 - 10 + 2 = -8``, clamped to -7, and ``s_k = 7``.
+The drain gives ``e_r = 0`` and ``t = 15``, and ``2^28 >> 15 = 0x2000``,
+which is 0.25, the exact product.
+
+Pipeline
+--------
+
+Each row names a register and the logic in front of it. An operation is
+accepted at edge 0 and issues at edge 1 at the earliest.
+
+=====  =====  ===========================================================
+Stage  Where  Work before the register
+=====  =====  ===========================================================
+P      top    operand port register (operands, exponents, code, index)
+T1     tile   wires from P through the feedthroughs; lane operands and
+              broadcast control registered
+M1     tile   Booth recoding, partial products, first compression of the
+              four multipliers
+M2     tile   final compression, complex sums, carry-propagate add;
+              ``d = e_p - F_k``
+R      tile   accumulator read, ``F'``, both shift amounts, drain shift
+S      tile   alignment shifters, or the drain's shift with guard and
+              sticky bits
+D      tile   40-bit adds and write-back with ``F_k``; a drain rounds and
+              saturates here and goes straight on to Q
+L      tile   redundant sign count of the sum, registered as ``lane_count``
+X1     top    minimum of the four lanes of each row
+X2     top    minimum of the four rows; ``E_k`` and ``s_k`` written
+Q      top    result port register (``res_valid``, ``res_exp``,
+              ``res_data``)
+=====  =====  ===========================================================
+
+A drain accepted at edge 0 without a hazard is in Q at edge 6, and the
+register file takes it at edge 7. Behind an update of its accumulator it
+waits five cycles in P, is in Q at edge 11 and is taken at edge 12.
+
+The earlier plan gave the drain a result register of its own in D, which
+put the worst case at edge 13 as seen by the register file. We removed
+that register. The drain rounds and saturates from S straight into Q, and
+the path gets its own budget below.
+
+Block-exponent loop
+~~~~~~~~~~~~~~~~~~~
+
+An update of ``k`` in R logic in cycle ``c`` is in S logic in ``c+1``, D in
+``c+2`` (written at edge ``c+3``) and L in ``c+3``. The counts are
+registered at ``c+4``, the row minima at ``c+5`` and ``E_k`` and ``s_k``
+at ``c+6``. The next operation on ``k`` can be in R logic in ``c+6``,
+because the top drives, from a register loaded at edge ``c+6``, the entry
+of the accumulator that is in R in that cycle, with the entry that X2 is
+writing bypassed in. This gives the reuse rule.
+
+Hazard rule
+~~~~~~~~~~~
+
+P issues its operation when no operation on the same accumulator issued in
+the last five pipeline advances. The history is a five-entry shift register
+of indices with valid bits that moves only when the pipeline moves, and a
+bubble enters it when P does not issue. No-operation codes do not enter it
+as an index. Accumulators that are reused every sixth cycle or later never
+stall issue, so the array sustains one operation per cycle.
+
+Stall
+~~~~~
+
+``core_stall`` is registered at the top (first stall register) and again at
+the top and in each tile (second stall register). Every pipeline register,
+the loop registers and Q included, holds at the edge after the second
+register is set, two edges after ``core_stall`` is sampled. A held edge
+clears ``res_valid``, so each result is presented for exactly one cycle.
+
+``op_ready`` is a register. It is high in a cycle when the next edge does
+not hold the array, the array is enabled and no clear is pending, and P
+will be empty or issue at that edge. The port register's data flops load on
+``op_ready`` alone, and ``op_valid`` sets only the valid bit, because a
+550 ps input cannot reach a load enable spread across the strip.
+
+Clear
+~~~~~
+
+A clear of all accumulators stops issue, waits until no operation is in
+T1 to X2, and then marks every accumulator empty. Operations in P wait and
+issue after the clear.
