@@ -97,8 +97,10 @@ We clamp it below at -7 because a smaller value changes nothing: an update
 aligns to at least ``e_p >= 0``, and a drain already gives ``e_r = 0`` at
 ``E_k = -7``. Above ``E_k = 8`` every drain saturates, so the upper clamp
 only has to keep the frame in 5 bits. We put it at 31, where the frame
-stops growing and the 40-bit sums saturate instead. About 64 full-scale
-updates at ``e_p = 30`` reach it, so the testbench can.
+stops growing and the 40-bit sums saturate instead. Full-scale updates at
+``e_p = 30`` into one accumulator reach 31 after 64 updates, the clamp acts
+from the 128th, and the sums saturate from the 512th, so the testbench can
+reach both.
 
 Redundant sign count
 ~~~~~~~~~~~~~~~~~~~~
@@ -158,7 +160,9 @@ shift right by ``t = e_r + 15 - F_k`` (``t`` lies in -15 to 23):
 - ``t <= 0``: the value is ``x * 2^(-t)``, which is exact.
 
 The value is then saturated to -32768 to 32767, and the lane flags each
-component that saturated. A drain of an empty accumulator gives zero
+component that saturated. Note that rounding can carry a value just below
+32767.5 up to 32768, which then saturates, even where ``E_k`` is 8 or
+less. A drain of an empty accumulator gives zero
 mantissas, ``e_r = 0`` and no saturation. Either way the accumulator is
 empty afterwards. ``E_k`` and ``s_k`` keep their values, and an empty
 accumulator ignores them.

@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+"""Writes the testbench's vector files from the reference model."""
+
+import argparse
+import filecmp
+import os
+import random
+import sys
+import tempfile
+
+from cbfp_model import (
+    CONJUGATE_MULTIPLY_ADD,
+    DRAIN,
+    LANES,
+    MULTIPLY_ADD,
+    NO_OPERATION,
+    ROTATE_MINUS_J,
+    ROTATE_MINUS_ONE,
+    ROTATE_PLUS_J,
+    ROTATE_PLUS_ONE,
+    UPDATE_CODES,
+    CbfpArray,
+    pack_vector,
+)
+
+CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+ROTATIONS = (ROTATE_PLUS_ONE, ROTATE_PLUS_J, ROTATE_MINUS_ONE, ROTATE_MINUS_J)
+REUSE_DISTANCE = 6
+
+FULL = (-0x8000, -0x8000)
+FULL_MIX = [FULL, (-0x8000, 0), (0, -0x8000), (-0x8000, 0x7FFF),
+            (0x7FFF, -0x8000), (0x7FFF, 0x7FFF), (-1, -0x8000), (-0x8000, 1)] * 2
+FULL_MIX_TURNED = FULL_MIX[3:] + FULL_MIX[:3]
+
+
+class Case:
+    def __init__(self, name, accumulators):
+        self.name = name
+        self.model = CbfpArray(accumulators)
+        self.operations = []
+        self.results = []
+
+    def issue(self, code, acc, a_exp=0, b_exp=0, a_data=0, b_data=0):
+        result = self.model.apply(code, acc, a_exp, b_exp, a_data, b_data)
+        self.operations.append((code, acc, a_exp, b_exp, a_data, b_data))
+        if result is not None:
+            self.results.append(result)
+
+    def write(self, folder):
+        with open(os.path.join(folder, self.name + ".ops.hex"), "w") as stream:
+            for code, acc, a_exp, b_exp, a_data, b_data in self.operations:
+                word = code << 12 | acc << 8 | a_exp << 4 | b_exp
+                word = (word << 512 | a_data) << 512 | b_data
+                stream.write("%0260x\n" % word)
+        with open(os.path.join(folder, self.name + ".res.hex"), "w") as stream:
+            for result_exp, data, saturated in self.results:
+                stream.write("%0132x\n" % ((saturated << 8 | result_exp) << 512 | data))
+        with open(os.path.join(folder, self.name + ".len.hex"), "w") as stream:
+            stream.write("%08x\n%08x\n" % (len(self.operations), len(self.results)))
+
+    def summary(self):
+        events = self.model.events
+        components = 2 * LANES * len(self.results)
+        return ("%-9s %5d ops %4d drains  saturated %4d of %5d  E max %2d  "
+                "E=31 clamp %-3s  40-bit saturation %-3s  ties %d up %d down" % (
+                    self.name, len(self.operations), len(self.results),
+                    events["result saturation"], components, self.model.largest_exponent,
+                    "yes" if events["high clamp"] else "no",
+                    "yes" if events["sum saturation"] else "no",
+                    events["tie up"], events["tie down"]))
+
+
+# random operands
+
+def random_component(rng):
+    choice = rng.randrange(10)
+    if choice == 0:
+        return -0x8000
+    if choice == 1:
+        return 0x7FFF
+    if choice == 2:
+        return 0
+    if choice == 3:
+        return rng.choice((1, -1))
+    if choice == 4:
+        return rng.randrange(-16, 17)
+    return rng.randrange(-0x8000, 0x8000)
+
+
+def random_vector(rng):
+    style = rng.randrange(6)
+    if style == 0:
+        return rng.getrandbits(32 * LANES)
+    if style == 1:
+        lane = (random_component(rng), random_component(rng))
+        return pack_vector([lane] * LANES)
+    if style == 2:
+        return pack_vector([(rng.randrange(-64, 65), rng.randrange(-64, 65)) for _ in range(LANES)])
+    return pack_vector([(random_component(rng), random_component(rng)) for _ in range(LANES)])
+
+
+def random_exponent(rng):
+    choice = rng.randrange(4)
+    if choice == 0:
+        return 0
+    if choice == 1:
+        return 15
+    return rng.randrange(16)
+
+
+def random_operation(rng):
+    roll = rng.random()
+    if roll < 0.15:
+        code = DRAIN
+    elif roll < 0.18:
+        code = NO_OPERATION
+    else:
+        code = rng.choice(UPDATE_CODES)
+    return code, random_exponent(rng), random_exponent(rng), random_vector(rng), random_vector(rng)
+
+
+# sustained traffic
+
+def workload(case, rng):
+    operations = 1200
+    for index in range(operations - REUSE_DISTANCE):
+        acc = index % REUSE_DISTANCE
+        a_data = rng.getrandbits(32 * LANES)
+        b_data = rng.getrandbits(32 * LANES)
+        if rng.random() < 0.1:
+            case.issue(DRAIN, acc, rng.randrange(16), rng.randrange(16), a_data, b_data)
+            continue
+
+        # Moderate exponents, so that about one drain in ten saturates.
+        code = rng.choice(UPDATE_CODES)
+        if code in ROTATIONS:
+            a_exp = rng.randrange(14)
+        else:
+            a_exp = rng.randrange(9)
+        b_exp = rng.randrange(9)
+        case.issue(code, acc, a_exp, b_exp, a_data, b_data)
+
+    for acc in range(REUSE_DISTANCE):
+        case.issue(DRAIN, acc, 0, 0, rng.getrandbits(32 * LANES), rng.getrandbits(32 * LANES))
+
+
+def random_case(case, rng, operations, accumulators):
+    for _ in range(operations - accumulators):
+        code, a_exp, b_exp, a_data, b_data = random_operation(rng)
+        case.issue(code, rng.randrange(accumulators), a_exp, b_exp, a_data, b_data)
+
+    for acc in range(accumulators):
+        case.issue(DRAIN, acc, random_exponent(rng), random_exponent(rng), random_vector(rng), random_vector(rng))
+
+
+def reset_case(case, rng):
+    for _ in range(150 - REUSE_DISTANCE):
+        code, a_exp, b_exp, a_data, b_data = random_operation(rng)
+        case.issue(code, rng.randrange(REUSE_DISTANCE), a_exp, b_exp, a_data, b_data)
+
+    for acc in range(REUSE_DISTANCE):
+        case.issue(DRAIN, acc)
+
+
+# directed programs, one accumulator each
+
+def update(code, a_lanes, b_lanes=(), a_exp=0, b_exp=0):
+    return code, a_exp, b_exp, pack_vector(list(a_lanes)), pack_vector(list(b_lanes))
+
+
+def drain():
+    return DRAIN, 0, 0, 0, 0
+
+
+def rotation_programs():
+    programs = []
+    for code in ROTATIONS:
+        for a_exp in (0, 15):
+            programs.append([update(code, FULL_MIX, a_exp=a_exp), drain()])
+
+    # all four rotations of one operand cancel exactly
+    programs.append([update(code, FULL_MIX, a_exp=7) for code in ROTATIONS] + [drain()])
+
+    # two rotations summed
+    programs.append([update(ROTATE_PLUS_ONE, FULL_MIX), update(ROTATE_MINUS_J, FULL_MIX), drain()])
+    return programs
+
+
+def product_programs():
+    programs = []
+    for code in (MULTIPLY_ADD, CONJUGATE_MULTIPLY_ADD):
+        for a_exp, b_exp in ((0, 0), (15, 15), (8, 7)):
+            programs.append([update(code, FULL_MIX, FULL_MIX_TURNED, a_exp, b_exp), drain()])
+        programs.append([update(code, [FULL] * LANES, [FULL] * LANES), drain()])
+
+    # conj(-j) must come out as +j, never -j
+    programs.append([update(CONJUGATE_MULTIPLY_ADD, [(0x4000, 0)] * LANES, [(0, -0x8000)] * LANES), drain()])
+    return programs
+
+
+def exponent_move_programs():
+    small = [(0x0100, -0x0100)] * LANES
+    tiny = [(1, 0)] * LANES
+    half = [(0x4000, 0)] * LANES
+    return [
+        # drain, then small operands into the same accumulator
+        [update(MULTIPLY_ADD, FULL_MIX, FULL_MIX, 15, 15), drain(), update(MULTIPLY_ADD, small, small), drain()],
+        [update(ROTATE_PLUS_J, FULL_MIX, a_exp=15), drain(), update(ROTATE_MINUS_ONE, small), drain()],
+
+        # E moves by more than 8 just before a drain at the reuse distance
+        [update(MULTIPLY_ADD, tiny, tiny), update(MULTIPLY_ADD, half, half, 5, 5), drain()],
+        [update(MULTIPLY_ADD, tiny, tiny), update(CONJUGATE_MULTIPLY_ADD, [FULL] * LANES, [FULL] * LANES, 15, 15),
+         drain()],
+        [update(MULTIPLY_ADD, half, half, 15, 15),
+         update(MULTIPLY_ADD, [(0x4000, 1)] * LANES, [(-0x4000, 1)] * LANES, 15, 15), drain()],
+    ]
+
+
+def full_scale_programs():
+    programs = []
+
+    # exact and saturated 0x7FFF in the same drain
+    a = [(0x7FFF, 0), (0x7FFF, 0), (0, -0x8000)] * 5
+    programs.append([update(MULTIPLY_ADD, a, [(0x7FFF, 0)] * LANES),
+                     update(MULTIPLY_ADD, a, [(2, 0), (1, 0), (1, 0)] * 5), drain()])
+    programs.append([update(ROTATE_PLUS_ONE, [(0x7FFF, -0x8000)] * LANES), drain()])
+
+    # both signs past E = 8, next to lanes that fit
+    a = [(0x4000, 0), (-0x4000, 0), (1, 0), (0, -1), (0x4000, -0x4000), (3, 5), (0x4000, 0x4000), (0, 0)] * 2
+    b = [(0x4000, 0), (0x4000, 0), (1, 0), (1, 0), (0x4000, 0), (1, 0), (0x2000, 0), (0, 0)] * 2
+    programs.append([update(MULTIPLY_ADD, a, b, 15, 15), drain()])
+
+    # E = 9, half the lanes saturate
+    programs.append([update(ROTATE_PLUS_ONE, [(0x7FFF, -0x8000)] * LANES, a_exp=15),
+                     update(ROTATE_PLUS_ONE, [(0x7FFF, 0x7FFF)] * 8, a_exp=15), drain()])
+    return programs
+
+
+def tie_program(shift):
+    """Half-way values in both directions at drain shift t = shift (1 to 17)."""
+    # A largest lane of 2^(t+14) gives a sign count of 24 - t.
+    multiples = [1, 3, 5, -1, -3, -5, 7, -7]
+    low = min(shift - 1, 14)
+    a = [(1 << low, 1 << low)] * len(multiples)
+    b = [(multiple << (shift - 1 - low), 0) for multiple in multiples]
+    if shift <= 14:
+        a.append((1 << 14, 0))
+        b.append((1 << shift, 0))
+    elif shift == 15:
+        a.append((-0x8000, 0))
+        b.append((-0x4000, 0))
+    elif shift == 16:
+        a.append((-0x8000, 0))
+        b.append((-0x8000, 0))
+    else:
+        a.append(FULL)
+        b.append(FULL)
+    if shift <= 15:
+        a_exp, b_exp = 8, 7
+    else:
+        a_exp, b_exp = 5, 5
+    return [update(CONJUGATE_MULTIPLY_ADD, a, b, a_exp, b_exp), drain()]
+
+
+def largest_shift_tie_program():
+    # 64 full-scale terms at e_p = 7 leave one redundant sign bit, so t = 23.
+    offsets = [(0, 0), (1 << 11, 1 << 11), (3072, 4096), (-(1 << 11), 1 << 11),
+               (-3072, 4096), (0, 0), (1 << 11, 4096)]
+    program = [update(CONJUGATE_MULTIPLY_ADD, [(a, 0) for a, b in offsets], [(b, 0) for a, b in offsets], 4, 3)]
+    b = [FULL] * 5 + [(0x7FFF, 0x7FFF)] * 2
+    program += [update(CONJUGATE_MULTIPLY_ADD, [FULL] * 7, b, 4, 3)] * 64
+    return program + [drain()]
+
+
+def tiny_programs():
+    ones = [(1, -1), (-1, 1), (1, 0), (0, -1)] * 4
+    unit = [(1, 0)] * LANES
+    return [
+        [update(CONJUGATE_MULTIPLY_ADD, ones, unit), drain()],
+        [update(ROTATE_PLUS_ONE, ones), drain()],
+        [update(MULTIPLY_ADD, ones, unit, 15, 14), drain()],
+        [update(MULTIPLY_ADD, ones, unit, 15, 15), drain()],
+        [update(MULTIPLY_ADD, [(0, 0)] * LANES, unit, 15, 15), drain()],
+
+        # small negative products shifted right by 8
+        [update(ROTATE_MINUS_J, [(3, -2)] * LANES, a_exp=9), update(MULTIPLY_ADD, ones, unit, 0, 1), drain()],
+    ]
+
+
+def march(code, a, b, count):
+    return [update(code, a, b, 15, 15)] * count + [drain()]
+
+
+def saturation_programs(count):
+    """Full-scale updates at e_p = 30 that pass the E = 31 clamp and saturate 40 bits."""
+    mixed_a = [FULL, FULL, (0, 0), (3, 5), FULL, FULL, (-0x8000, 0), (7, -7)] * 2
+    mixed_b = [FULL, (0x7FFF, 0x7FFF), (0, 0), (7, 0), (0x7FFF, 0x7FFF), FULL, (-0x8000, 0), (9, 0)] * 2
+    return [
+        march(CONJUGATE_MULTIPLY_ADD, [FULL] * LANES, [FULL] * LANES, count),
+        march(CONJUGATE_MULTIPLY_ADD, [FULL] * LANES, [(0x7FFF, 0x7FFF)] * LANES, count),
+        march(MULTIPLY_ADD, mixed_a, mixed_b, count),
+        march(CONJUGATE_MULTIPLY_ADD, mixed_a, mixed_b, count),
+    ]
+
+
+def clamp_programs():
+    """Enough full-scale updates to pass the E = 31 clamp, short of saturation."""
+    partial_a = [FULL] * 6 + [(0x10, 0x20), (0, 0)] * 5
+    partial_b = [FULL, (0x7FFF, 0x7FFF)] * 3 + [(0x100, 0), (0, 0)] * 5
+    return [
+        march(MULTIPLY_ADD, [FULL] * LANES, [FULL] * LANES, 140),
+        march(MULTIPLY_ADD, [FULL] * LANES, [(0x7FFF, 0x7FFF)] * LANES, 140),
+        march(CONJUGATE_MULTIPLY_ADD, partial_a, partial_b, 140),
+        march(MULTIPLY_ADD, partial_a, partial_b, 140),
+        march(CONJUGATE_MULTIPLY_ADD, FULL_MIX, FULL_MIX_TURNED, 140),
+        march(MULTIPLY_ADD, FULL_MIX, FULL_MIX, 140),
+    ]
+
+
+def round_robin(case, programs):
+    """Issues the programs side by side, accumulator k in every sixth slot."""
+    # A finished program is padded with no-ops to keep the others at distance 6.
+    length = max(len(program) for program in programs)
+    for index in range(length):
+        for acc, program in enumerate(programs):
+            if index < len(program):
+                case.issue(program[index][0], acc, *program[index][1:])
+            else:
+                case.issue(NO_OPERATION, acc)
+
+
+def extremes(case):
+    for acc in range(REUSE_DISTANCE):
+        case.issue(DRAIN, acc)
+
+    directed = rotation_programs() + product_programs() + exponent_move_programs()
+    directed += full_scale_programs() + tiny_programs()
+    directed += [tie_program(shift) for shift in (1, 2, 7, 14, 15, 16, 17)]
+    directed += [largest_shift_tie_program()]
+
+    # Accumulators 0 to 3 carry the 40-bit saturation runs, which need at
+    # least 512 updates each. The directed programs and shorter clamp runs
+    # share accumulators 4 and 5 in the same time.
+    programs = [[] for _ in range(REUSE_DISTANCE)]
+    for program in sorted(directed, key=len, reverse=True):
+        lightest = min((4, 5), key=lambda acc: len(programs[acc]))
+        programs[lightest] += program
+    for acc, program in enumerate(saturation_programs(530)):
+        programs[acc] += program
+    clamps = clamp_programs()
+    while clamps:
+        lightest = min((4, 5), key=lambda acc: len(programs[acc]))
+        if len(programs[lightest]) + len(clamps[0]) > len(programs[0]):
+            break
+        programs[lightest] += clamps.pop(0)
+    round_robin(case, programs)
+
+    for acc in range(REUSE_DISTANCE):
+        case.issue(DRAIN, acc)
+
+
+# cases
+
+def build_cases(accumulators):
+    cases = [Case(name, accumulators) for name in ("workload", "random1", "random2", "extremes", "reset")]
+    workload(cases[0], random.Random(1001))
+    random_case(cases[1], random.Random(2001), 500, accumulators)
+    random_case(cases[2], random.Random(2002), 500, accumulators)
+    extremes(cases[3])
+    reset_case(cases[4], random.Random(4001))
+    return cases
+
+
+def check(accumulators):
+    with tempfile.TemporaryDirectory() as folder:
+        for case in build_cases(accumulators):
+            case.write(folder)
+        generated = sorted(name for name in os.listdir(folder))
+        present = sorted(name for name in os.listdir(CASES_FOLDER) if name.endswith(".hex"))
+
+        differences = []
+        for name in sorted(set(generated) | set(present)):
+            if name not in present:
+                differences.append("missing " + name)
+            elif name not in generated:
+                differences.append("not generated " + name)
+            elif not filecmp.cmp(os.path.join(folder, name), os.path.join(CASES_FOLDER, name), shallow=False):
+                differences.append("differs " + name)
+
+    for line in differences:
+        print(line)
+    if differences:
+        print("tests/cases is not what make_cases.py gives for %d accumulators" % accumulators)
+        return 1
+    print("tests/cases matches make_cases.py for %d accumulators (%d files)" % (accumulators, len(generated)))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--accumulators", type=int, default=8, help="ACCUMULATORS of the design, 6 to 16")
+    parser.add_argument("--check", action="store_true", help="compare tests/cases with a fresh copy")
+    arguments = parser.parse_args()
+    if not 6 <= arguments.accumulators <= 16:
+        parser.error("--accumulators must be 6 to 16")
+
+    if arguments.check:
+        return check(arguments.accumulators)
+
+    os.makedirs(CASES_FOLDER, exist_ok=True)
+    for case in build_cases(arguments.accumulators):
+        case.write(CASES_FOLDER)
+        print(case.summary())
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
