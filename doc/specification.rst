@@ -160,7 +160,7 @@ shift right by ``t = e_r + 15 - F_k`` (``t`` lies in -15 to 23):
 - ``t <= 0``: the value is ``x * 2^(-t)``, which is exact.
 
 The value is then saturated to -32768 to 32767, and the lane flags each
-component that saturated. Note that rounding can carry a value just below
+component that saturated. Note that rounding carries any value from
 32767.5 up to 32768, which then saturates, even where ``E_k`` is 8 or
 less. A drain of an empty accumulator gives zero
 mantissas, ``e_r = 0`` and no saturation. Either way the accumulator is
