@@ -5,7 +5,7 @@
 // from here. The state register is the pair {hresp, hreadyout}.
 
 module cbfp_ahb #(
-  parameter int ACCUMULATORS = 8
+  parameter int ACCUMULATORS = 16
 ) (
   input  logic        hclk,
   input  logic        reset_n,
@@ -48,7 +48,6 @@ module cbfp_ahb #(
   state_t     from_idle;
   logic       accept;
   logic       taken;
-  logic       previous_taken;
   logic [3:0] word;
   logic       legal;
   logic       mapped;
@@ -100,13 +99,9 @@ module cbfp_ahb #(
     endcase
   end
 
-  // hresetn reaches this logic two edges late, and the master may start its
-  // first transfer in that time. So the reset drops a transfer in wait
-  // states but keeps one taken at the edge before.
   always_ff @(posedge hclk) begin
-    previous_taken <= taken;
-    if (!reset_n && !previous_taken) begin
-      state <= from_idle;
+    if (!reset_n) begin
+      state <= IDLE;
     end else begin
       state <= next_state;
     end

@@ -30,10 +30,12 @@ module cbfp_align (
     for (int i = 0; i < 32; i++)
       below_guard[i] = stored_amount >= 6'(i + 32);
     for (int i = 0; i < 39; i++)
-      above_result[i] = stored_amount <= 6'(i + 15);
+      above_result[i] = stored_amount <= 6'(i + 14);
   end
 
-  // For a drain, shifted[16:1] is the quotient and shifted[0] its guard bit.
+  // For a drain, shifted[17:1] is the quotient and shifted[0] its guard bit.
+  // Overflow looks only above those 17 bits, because a quotient of -32769
+  // still rounds up to -32768.
   assign sticky = |(stored[31:0] & below_guard);
   assign round_up = ~empty & shifted[0] & (sticky | shifted[1]);
   assign overflow = ~empty & |((stored[38:0] ^ {39{stored[39]}}) & above_result);

@@ -6,7 +6,7 @@
 // tiles' redundant sign counts and holds the AHB-Lite registers.
 
 module cbfp_array #(
-  parameter  int ACCUMULATORS = 8,
+  parameter  int ACCUMULATORS = 16,
   localparam int INDEX_BITS = $clog2(ACCUMULATORS)
 ) (
   input  logic                  clk,
@@ -49,19 +49,12 @@ module cbfp_array #(
 
   // resets
   logic compute_reset_n;
-  logic fabric_reset_n;
   logic compute_reset_seen_n;
 
   cbfp_reset_sync compute_reset (
     .clock       (clk),
     .raw_reset_n (rst_n),
     .reset_n     (compute_reset_n)
-  );
-
-  cbfp_reset_sync fabric_reset (
-    .clock       (hclk),
-    .raw_reset_n (hresetn),
-    .reset_n     (fabric_reset_n)
   );
 
   cbfp_reset_sync compute_reset_fabric (
@@ -238,9 +231,8 @@ module cbfp_array #(
         assign north_res = g_row[row+1].south_res[95:0];
       end
 
-      cbfp_tile #(
-        .ACCUMULATORS (ACCUMULATORS)
-      ) tile (
+      // The tile is hardened at its own default, which equals ACCUMULATORS.
+      cbfp_tile tile (
         .clk            (clk),
         .rst_n          (compute_reset_n),
         .ctl_valid      (issue_valid),
@@ -330,7 +322,7 @@ module cbfp_array #(
 
   cbfp_handshake handshake (
     .hclk            (hclk),
-    .fabric_reset_n  (fabric_reset_n),
+    .fabric_reset_n  (hresetn),
     .cancel          (!compute_reset_seen_n),
     .start           (start),
     .request_write   (request_write),
@@ -353,7 +345,7 @@ module cbfp_array #(
     .ACCUMULATORS (ACCUMULATORS)
   ) ahb (
     .hclk            (hclk),
-    .reset_n         (fabric_reset_n),
+    .reset_n         (hresetn),
     .compute_reset_n (compute_reset_seen_n),
     .hsel            (hsel),
     .haddr           (haddr),

@@ -1,7 +1,7 @@
 // Drain rounding and saturation of one result component
 
 module cbfp_drain_round (
-  input  logic [15:0] quotient,
+  input  logic [16:0] quotient,
   input  logic        round_up,
   input  logic        overflow,
   input  logic        sign,
@@ -9,10 +9,10 @@ module cbfp_drain_round (
   output logic        saturated
 );
 
-  logic [16:0] rounded;
+  logic [17:0] rounded;
 
-  assign rounded = {quotient[15], quotient} + {16'd0, round_up};
-  assign saturated = overflow | (rounded[16] ^ rounded[15]);
+  assign rounded = {quotient[16], quotient} + {17'd0, round_up};
+  assign saturated = overflow | (rounded[17] ^ rounded[15]) | (rounded[16] ^ rounded[15]);
   assign result = saturated ? {sign, {15{~sign}}} : rounded[15:0];
 
 endmodule

@@ -5,7 +5,7 @@
 // file, with the entry that X2 writes at the same edge bypassed in.
 
 module cbfp_exponent #(
-  parameter  int ACCUMULATORS = 8,
+  parameter  int ACCUMULATORS = 16,
   localparam int INDEX_BITS = $clog2(ACCUMULATORS)
 ) (
   input  logic                  clk,

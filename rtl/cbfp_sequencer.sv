@@ -6,7 +6,7 @@
 // keeps both stall registers and carries out the clear of all accumulators.
 
 module cbfp_sequencer #(
-  parameter  int ACCUMULATORS = 8,
+  parameter  int ACCUMULATORS = 16,
   localparam int INDEX_BITS = $clog2(ACCUMULATORS)
 ) (
   input  logic                  clk,

@@ -9,7 +9,7 @@
 // the second stall register is set.
 
 module cbfp_tile #(
-  parameter int ACCUMULATORS = 8,
+  parameter int ACCUMULATORS = 16,
   localparam int IB = $clog2(ACCUMULATORS)
 ) (
   input  logic          clk,
@@ -478,7 +478,7 @@ module cbfp_tile #(
 
   // D: drain rounding onto the result slot
   cbfp_drain_round round_real (
-    .quotient  (s_stored_real[16:1]),
+    .quotient  (s_stored_real[17:1]),
     .round_up  (s_round_up[0]),
     .overflow  (s_overflow[0]),
     .sign      (s_sign[0]),
@@ -487,7 +487,7 @@ module cbfp_tile #(
   );
 
   cbfp_drain_round round_imag (
-    .quotient  (s_stored_imag[16:1]),
+    .quotient  (s_stored_imag[17:1]),
     .round_up  (s_round_up[1]),
     .overflow  (s_overflow[1]),
     .sign      (s_sign[1]),

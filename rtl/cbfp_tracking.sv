@@ -5,7 +5,7 @@
 // tiles do.
 
 module cbfp_tracking #(
-  parameter  int ACCUMULATORS = 8,
+  parameter  int ACCUMULATORS = 16,
   localparam int INDEX_BITS = $clog2(ACCUMULATORS)
 ) (
   input  logic                  clk,
