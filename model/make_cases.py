@@ -39,6 +39,7 @@ class Case:
         self.model = CbfpArray(accumulators)
         self.operations = []
         self.results = []
+        self.sweep = {}
 
     def issue(self, code, acc, a_exp=0, b_exp=0, a_data=0, b_data=0):
         result = self.model.apply(code, acc, a_exp, b_exp, a_data, b_data)
@@ -67,7 +68,22 @@ class Case:
                     events["result saturation"], components, self.model.largest_exponent,
                     "yes" if events["high clamp"] else "no",
                     "yes" if events["sum saturation"] else "no",
-                    events["tie up"], events["tie down"]))
+                    events["tie up"], events["tie down"])) + self.sweep_summary()
+
+    def sweep_summary(self):
+        if not self.sweep:
+            return ""
+        lines = ["", "  sweep       t   E<=8 drains  saturated   E>8 drains  saturated"]
+        for shift in sorted({shift for shift, high in self.sweep}):
+            row = "  %10d" % shift
+            for high in (False, True):
+                counts = self.sweep.get((shift, high), ("-", "-"))
+                row += "   %11s %10s" % counts
+            lines.append(row)
+        drains = sum(drains for drains, saturated in self.sweep.values())
+        saturated = sum(saturated for drains, saturated in self.sweep.values())
+        lines.append("  sweep  %d drains, %d of %d components saturated" % (drains, saturated, 2 * LANES * drains))
+        return "\n".join(lines)
 
 
 # random operands
@@ -317,6 +333,173 @@ def clamp_programs():
     ]
 
 
+# drain boundary sweep
+
+EXACT, TIE, STICKY, ABOVE = (0, 0), (1, 0), (0, 1), (1, 1)
+ROUNDINGS = (EXACT, TIE, STICKY, ABOVE)
+CLIMB_UPDATES = 64
+
+
+def sticky_bits(shift):
+    """Single sticky bits that a 16-bit fine part can carry next to the guard bit."""
+    return list(range(max(shift - 15, 0), shift - 1))
+
+
+def near(shift, quotient, roundings, sticky=None):
+    unit = 1 << shift
+    if sticky is None:
+        sticky = shift - 2
+    values = []
+    for guard, below in roundings:
+        if guard and shift < 1 or below and shift < 2:
+            continue
+        value = quotient * unit + guard * (unit >> 1)
+        values.append(value + (1 << sticky) if below else value)
+    return values
+
+
+def overflow_bits(shift):
+    """Only one bit apart from the sign: the 17th quotient bit or 1 to 6 places above it, both signs."""
+    step = 1 << max(shift, 0)
+    values = []
+    for place in range(7):
+        bit = shift + 16 + place
+        if bit > 37:
+            break
+        if place == 0 and bit < 37:
+            values += [3 << (bit - 1), -(1 << (bit + 1))]
+        else:
+            values += [1 << bit, -(1 << bit) - step]
+    return values
+
+
+def filled(values, extra):
+    values = (values + extra)[:2 * LANES]
+    while len(values) < 2 * LANES:
+        values += values[:2 * LANES - len(values)]
+    return values
+
+
+def high_values(shift):
+    if shift <= 0:
+        values = [quotient >> -shift for quotient in (32767, 32768, -32768, -32769, 32766, -32770)]
+        return filled(values + overflow_bits(shift), [])
+    values = near(shift, 32767, ROUNDINGS) + near(shift, -32769, ROUNDINGS)
+    values += near(shift, 32768, (EXACT, TIE)) + near(shift, -32768, (EXACT, TIE))
+    values += near(shift, 32766, (TIE, ABOVE)) + near(shift, -32770, (TIE, ABOVE))
+    values += overflow_bits(shift)
+    return filled(values, [near(shift, 32764, (ABOVE,), bit)[0] for bit in sticky_bits(shift)])
+
+
+def low_values(shift):
+    if shift <= 0:
+        top = (1 << (shift + 15)) - 1
+        values = [top, -top - 1, top - 1, -top, 1, -1, 0, top >> 1, -(top >> 1) - 1]
+        return filled([value for value in values if -top - 1 <= value <= top], [])
+
+    # t = 23 needs one redundant sign bit, which only one update past 2^37 gives
+    top = 32767 if shift < 23 else 16385
+    values = near(shift, top, ROUNDINGS) + near(shift, -top - 1, ROUNDINGS)
+    values += near(shift, top - 1, (EXACT, TIE, ABOVE)) + near(shift, -top, (EXACT, TIE, ABOVE))
+    for quotient in (0, 1, -1):
+        values += near(shift, quotient, (TIE,))
+    if 2 <= shift <= 15:
+        unit = 1 << shift
+        values += [(top + 1) * unit - 1, -(top + 1) * unit + (unit >> 1) - 1]
+    return filled(values, [near(shift, top - 3, (ABOVE,), bit)[0] for bit in sticky_bits(shift)])
+
+
+def scales(part):
+    return {scale for scale in range(15) if part % (1 << scale) == 0 and -0x8000 <= part >> scale <= 0x7FFF}
+
+
+def exponents(product_exp):
+    return min(product_exp, 15), product_exp - min(product_exp, 15)
+
+
+def coarse_updates(lanes, product_exp, right=0):
+    """Each pair as high * 2^m + low, in two multiply-adds, with the frame right above product_exp."""
+    high = []
+    low = []
+    for pair in lanes:
+        scale = min(scale for scale in range(15) if all(-0x8000 <= part >> scale <= 0x7FFF for part in pair))
+        upper = tuple(part >> scale for part in pair)
+        high.append((upper, (1 << (scale + right), 0)))
+        low.append((tuple(part - (value << scale) for part, value in zip(pair, upper)), (1 << right, 0)))
+    a_exp, b_exp = exponents(product_exp)
+    updates = [update(MULTIPLY_ADD, [a for a, b in high], [b for a, b in high], a_exp, b_exp)]
+    if any(a != (0, 0) for a, b in low):
+        updates.append(update(MULTIPLY_ADD, [a for a, b in low], [b for a, b in low], a_exp, b_exp))
+    return updates
+
+
+def boundary_program(frame, shift, values):
+    """Coarse parts at frame + shift, then fine parts at frame, which moves the coarse parts up by shift."""
+    bound = 1 << (37 - shift)
+    coarse = [min(max(value >> shift, -bound), bound - 1) for value in values]
+    fine = [value - (part << shift) for value, part in zip(values, coarse)]
+
+    # one scale per lane
+    pending = sorted(range(len(values)), key=lambda index: (max(scales(fine[index])), min(scales(fine[index]))))
+    lanes = []
+    while pending:
+        first = pending.pop(0)
+        partner = next(index for index in pending if min(scales(fine[index])) <= max(scales(fine[first])))
+        pending.remove(partner)
+        lanes.append((first, partner))
+
+    program = coarse_updates([tuple(coarse[index] for index in lane) for lane in lanes], frame + shift)
+    if shift > 0:
+        a = []
+        b = []
+        for lane in lanes:
+            scale = min(scales(fine[lane[0]]) & scales(fine[lane[1]]))
+            a.append(tuple(fine[index] >> scale for index in lane))
+            b.append((1 << scale, 0))
+        program.append(update(CONJUGATE_MULTIPLY_ADD, a, b, *exponents(frame)))
+    return program + [drain()], [values[index] for lane in lanes for index in lane]
+
+
+def climb_program(values):
+    """Lane 0 takes E to 31, so that the next update lands at frame 31 and t = -1."""
+    program = [update(CONJUGATE_MULTIPLY_ADD, [FULL], [FULL], 15, 15)] * CLIMB_UPDATES
+    lanes = [(0, values[0])] + [tuple(values[2 * lane - 1:2 * lane + 1]) for lane in range(1, LANES)]
+    program += coarse_updates(lanes, 30, right=1) + [drain()]
+    return program, [1 << 36] + values[:2 * LANES - 1]
+
+
+def sweep_program(shift, high):
+    if high and shift < 0:
+        return climb_program(high_values(shift))
+    if high:
+        return boundary_program(30 - shift, shift, high_values(shift))
+    exponent = 8 - shift % 3 if shift > 0 else max(8 + shift - -shift % 3, -7)
+    return boundary_program(exponent + 22 - shift, max(shift, 0), low_values(shift))
+
+
+def sweep_programs():
+    """Drains at every t, with E at most 8 and above 8, next to the saturation boundaries."""
+    programs = []
+    table = {}
+    for high, shifts in ((False, range(-15, 24)), (True, range(-1, 23))):
+        for shift in shifts:
+            program, stored = sweep_program(shift, high)
+            model = CbfpArray()
+            for code, a_exp, b_exp, a_data, b_data in program[:-1]:
+                model.apply(code, 0, a_exp, b_exp, a_data, b_data)
+            exponent = model.E[0]
+            reached = min(exponent + 7, 15) + 15 - model.F[0]
+            if (reached, exponent > 8) != (shift, high):
+                raise AssertionError("sweep drain at t %d and E %d, planned t %d" % (reached, exponent, shift))
+            if [part for lane in model.mantissas[0] for part in lane] != stored:
+                raise AssertionError("sweep drain at t %d holds other components than planned" % shift)
+            saturated = model.apply(DRAIN, 0, 0, 0, 0, 0)[2]
+            drains, total = table.get((shift, high), (0, 0))
+            table[shift, high] = drains + 1, total + saturated
+            programs.append(program)
+    return programs, table
+
+
 def round_robin(case, programs):
     """Issues the programs side by side, accumulator k in every sixth slot."""
     # A finished program is padded with no-ops to keep the others at distance 6.
@@ -353,6 +536,12 @@ def extremes(case):
         if len(programs[lightest]) + len(clamps[0]) > len(programs[0]):
             break
         programs[lightest] += clamps.pop(0)
+
+    # drain sweep, in the gaps first
+    sweep, case.sweep = sweep_programs()
+    for program in sorted(sweep, key=len, reverse=True):
+        lightest = min(range(REUSE_DISTANCE), key=lambda acc: len(programs[acc]))
+        programs[lightest] += program
     round_robin(case, programs)
 
     for acc in range(REUSE_DISTANCE):
