@@ -252,3 +252,37 @@ Clear
 A clear of all accumulators stops issue, waits until no operation is in
 T1 to X2, and then marks every accumulator empty. Operations in P wait and
 issue after the clear.
+
+Timing budgets
+--------------
+
+The compute clock has 1017 ps, of which 30 ps are setup uncertainty, and
+every cell and net is derated by 5% both ways. Four stages close the
+block-exponent loop or end on a late input, and each gets a budget at the
+slow corner for logic and wire together.
+
+=======  =============================================  ===============================  ======
+Stage    From                                           To                               Budget
+=======  =============================================  ===============================  ======
+L        copy of the sums in the tile                   ``lane_count`` register          850 ps
+X1       ``lane_count`` of the farthest tile in a row   row-minimum register             850 ps
+X2       row-minimum registers                          exponent file and R entry        850 ps
+R        R entry register at the top (``ctl_shift``)    tile's R register                850 ps
+drain    tile's S register, row 3                       Q register in the south strip    850 ps
+operand  P register in the south strip                  T1 register, row 3               850 ps
+=======  =============================================  ===============================  ======
+
+The tile's port budgets follow from these. A crossing of one channel and
+one tile's feedthrough is taken as 115 ps, and the strip's wire and a
+register's clock-to-output as 60 ps. So the tile's own operands arrive at
+410 ps (row 3, three crossings), its own result and ``lane_sat`` must leave
+by 587 ps after the edge (400 ps of output delay), ``ctl_*`` inputs arrive
+at 300 ps, and ``lane_count`` leaves with 500 ps to spare for X1. The
+feedthroughs get about 100 ps each. ``constraints/cbfp_tile.sdc`` sets these
+numbers and shows the sums.
+
+At the top, the operand inputs arrive 410 ps after the edge at the
+register file and the results must leave 460 ps before the next one.
+``op_valid`` and ``core_stall`` arrive at 550 ps and ``op_ready`` must leave
+by 467 ps, which is why ``op_valid`` only sets a valid bit and ``op_ready``
+comes straight from a register.

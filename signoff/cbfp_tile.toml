@@ -1,0 +1,83 @@
+include = "signoff/cbfp_tile.limits.toml"
+design = "designs/cbfp_tile.json"
+
+[files]
+synth = "build/cbfp_tile/results/asap7/cbfp_tile/base/1_2_yosys.v"
+odb = "build/cbfp_tile/results/asap7/cbfp_tile/base/6_final.odb"
+gds = "build/cbfp_tile/results/asap7/cbfp_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cbfp_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cbfp_tile.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones at the floorplan, and the chains are stitched after placement"
+
+# Port budgets from the array's floorplan, derived in constraints/cbfp_tile.sdc.
+# Where slot 0 and the feedthrough slots of a bus differ, the entry holds the
+# smaller of the two.
+[[timing.port]]
+name = ["ctl_valid", "ctl_code", "ctl_acc", "ctl_exp", "ctl_stall", "ctl_empty", "ctl_shift", "ctl_result_exp", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["south_a", "south_b"]
+modes = ["func"]
+input_ns = [0.0, 0.29]
+
+[[timing.port]]
+name = ["north_res"]
+modes = ["func"]
+input_ns = [0.0, 0.832]
+
+[[timing.port]]
+name = ["north_a", "north_b"]
+modes = ["func"]
+output_ns = [0.0, 0.597]
+
+[[timing.port]]
+name = ["south_res"]
+modes = ["func"]
+output_ns = [0.0, 0.055]
+
+[[timing.port]]
+name = ["lane_sat"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["lane_count"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
