@@ -108,7 +108,8 @@ clear against an operation in P             order is free: the operation lands b
 Ports of cbfp_tile
 ------------------
 
-The tile is one lane. The top drives every ``ctl_`` input from a register.
+The tile is one lane. The top drives every ``ctl_`` input from a register,
+and ``ctl_valid`` is low in every cycle whose next edge is held.
 
 ===================  ====  =====  ====  ==============================================
 Port                 Dir   Width  Edge  Use
@@ -169,7 +170,8 @@ Address  Name         Kind  Fields                                      Reset
                             excluded
 0x014    ``DRAINS``   RO    drains issued                               0
 0x018    ``HAZARDS``  RO    cycles in which P holds an operation that    0
-                            the hazard rule keeps back
+                            the hazard rule keeps back, held cycles
+                            excluded
 0x01C    ``STALLS``   RO    held cycles                                 0
 0x020    ``SATURATED`` RO   saturated result components                  0
 =======  ===========  ====  ==========================================  ============
@@ -177,8 +179,10 @@ Address  Name         Kind  Fields                                      Reset
 The counters are 32 bits and wrap. Every register but ``ID`` lives in the
 compute domain. The enable bit is held there only, and resets with
 ``rst_n``. ``hresetn`` leaves it unchanged, and a read of ``CONTROL``
-fetches it. Writes to read-only registers are ignored and get OKAY, and
-bits of ``CONTROL`` above 1 are ignored and read as 0.
+fetches it. Clearing the enable bit stops new operations from being
+taken, and an operation already in P still issues. Writes to read-only
+registers never cross, so they get OKAY and change nothing, even during a
+compute reset. Bits of ``CONTROL`` above 1 are ignored and read as 0.
 
 An access to a compute-domain register crosses the clock boundary by a
 request and acknowledge handshake with the data held, and takes a few wait
@@ -191,8 +195,15 @@ An ERROR response has the usual two cycles: ``hreadyout`` low with
 Resets
 ------
 
-Both resets are synchronous to their own clocks, through a synchronizer at
-the top, and either may be asserted alone or with the other, at any time.
+Either reset may be asserted alone or with the other, at any time.
+``rst_n`` passes through a two-flop synchronizer into the compute domain,
+and a second one brings it into the fabric domain. ``hresetn`` is released
+synchronously to ``hclk``, as AHB-Lite requires, so the fabric side takes it
+directly as a synchronous reset and leaves reset at the same edge as the
+bus master. A synchronizer there would hold the slave in reset for two more
+cycles, in which the master may already start a transfer. The compute
+domain needs no copy of ``hresetn``, because the handshake recovers from a
+fabric reset by itself (see below).
 Each must be held low for at least 40 ns, which is 20 cycles of ``hclk``
 and 40 of ``clk``. That covers the reset synchronizers and one handshake
 round trip in both clocks. Control outputs are defined from the third
@@ -203,20 +214,23 @@ edge of their own clock after the reset is asserted.
   marked empty. The enable bit and the clear request return to 0 and the
   counters to 0. ``op_ready`` is low until the sequencer and all tiles are
   out of reset and software sets the enable bit again. On the fabric side,
-  every access to a compute-domain register, read or write, gets ERROR
-  from the time the fabric sees the reset until it sees it end, and so
-  does an access that was already in wait states. An access that starts in
-  the first four ``hclk`` cycles after ``rst_n`` rises may get either
+  every access to a compute-domain register, read or write, whose address
+  phase comes from the second ``hclk`` edge after ``rst_n`` falls until
+  the fabric sees the reset end gets ERROR, and so does an access that was
+  already in wait states. An access that starts in the first four ``hclk``
+  cycles after ``rst_n`` rises may get either
   ERROR or OKAY; later ones get OKAY. ``ID`` reads are answered
   throughout.
 
 ``hresetn`` alone
-  The slave returns to idle with ``hreadyout`` high and ``hresp`` low, and
-  an access in wait states is dropped. A write that had already crossed
-  still takes effect. The compute domain keeps running, and its enable bit
-  and counters keep their values. The first access after ``hresetn`` rises
-  gets its normal response, possibly after extra wait states while the
-  compute side finishes the old handshake.
+  From the first ``hclk`` edge at which ``hresetn`` is low the slave is
+  idle with ``hreadyout`` high and ``hresp`` low, takes no transfer, and
+  drops an access in wait states. A write that had already crossed still
+  takes effect. The compute domain keeps running, and its enable bit and
+  counters keep their values. An access in the first cycle after
+  ``hresetn`` rises gets its normal response. The minimum length of
+  ``hresetn`` covers a handshake round trip, so the compute side has
+  finished any old handshake by then.
 
 Both together
   Each side resets as above, and the array starts empty and disabled.

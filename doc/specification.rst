@@ -225,7 +225,8 @@ Hazard rule
 ~~~~~~~~~~~
 
 P issues its operation when no operation on the same accumulator issued in
-the last five pipeline advances. The history is a five-entry shift register
+the last five pipeline advances. A no-operation code issues at once, since
+it touches no accumulator. The history is a five-entry shift register
 of indices with valid bits that moves only when the pipeline moves, and a
 bubble enters it when P does not issue. No-operation codes do not enter it
 as an index. Accumulators that are reused every sixth cycle or later never
@@ -286,3 +287,75 @@ register file and the results must leave 460 ps before the next one.
 ``op_valid`` and ``core_stall`` arrive at 550 ps and ``op_ready`` must leave
 by 467 ps, which is why ``op_valid`` only sets a valid bit and ``op_ready``
 comes straight from a register.
+
+Floorplan
+---------
+
+The tile's outline is fixed by its cell area, 57% utilization and a width
+1.05 times its height. At 16 accumulators the placed tile holds 15,224
+cells of 2,350 um2, scan flops included, so the core needs about
+4,120 um2. With rows of 0.27 um and the M4 and M5 track grid, that gives
+69.12 x 64.80 um (placed run ``tile-place-1``: 57.8%). The plan had
+estimated 70 x 67 um for 22,000 cells. The tile keeps this outline from
+RTL freeze on.
+
+The south edge of a tile carries 384 pins in four slots of 96, and the
+north edge 288 in three. Within a slot the pins run bit by bit, operand A,
+operand B and result for bits 0 to 31 of the lane, which is the register
+file's order. Slot ``j`` of the north edge sits exactly above slot ``j`` of
+the south edge, so a tile's north pins meet the next tile's south pins
+straight across the channel on M5. A slot is 17.3 um wide, so the pins
+stand 0.18 um apart, every fourth M5 track. The ``ctl_`` and ``lane_``
+pins, the clock, the reset and scan sit on the west edge, the clock at the
+same place on every tile.
+
+The top places the tiles in R0 on a pitch of 79.056 x 73.440 um, which
+leaves channels of 9.94 um between columns and 8.64 um between rows. Lane
+``4c + r`` is the tile in column ``c`` and row ``r``. A control column of
+30 um west of the array holds the sequencer, the exponent file with its
+minimum tree, the AHB-Lite slave and the synchronizers, and a strip of
+12 um south of the array holds the port register P and the result register
+Q under their columns. The die is 338.47 x 301.32 um. Each column's 384
+operand and result pins sit straight under it in the same order as the
+tile's south pins, and the narrow fields (``op_code``, ``op_acc``, the
+exponents, ``res_valid``, ``res_exp``) sit at the west end of the south
+edge. The AHB-Lite port, the clocks, the resets, ``op_valid``,
+``op_ready``, ``core_stall`` and scan enter on the west edge.
+
+The channels carry the broadcast control east along the rows, the lane
+counts back west, and the clock. A row channel of 8.64 um has about 180
+tracks on each of M2, M4 and M6, against about 160 nets per row.
+
+Clocks
+------
+
+``clk`` enters mid-west. The top's tree reaches the 16 tile clock pins
+and the top's own flops, and the top's flops are balanced to the tiles'
+insertion delay as their Liberty views give it, so the skew over every
+flop of both levels stays within 100 ps. The top's boundary registers are
+never clocked earlier than the tiles' registers, which keeps hold at the
+fast corner across the tile edges. ``hclk`` has its own small tree in the
+control column. Clock gates (the kit's ICG behind ``cbfp_clock_gate``)
+hold idle stages and unwritten accumulators, and their test enable is
+``scan_en``.
+
+Power
+-----
+
+The tile's grid has M1 and M2 rails and M5 and M6 straps, and its supply
+pins are on M6. The top adds M7 straps over everything, joined to the
+tiles' M6 pins, and an M8 and M9 mesh fed at the bump positions. Of the 2%
+static drop allowed per rail, 0.5% goes to the tile and 1.5% to the top,
+because the drops of the two levels add.
+
+Scan
+----
+
+Every flop is a scan flop (the kit's ``SDFH`` cells, which have only an
+inverted output, so a chain inverts at every stage). A tile has four
+chains, stitched by location in its layout. The top chains the four tiles
+of a column for each chain index in its RTL (``scan_in[4c+i]`` through rows
+0 to 3 to ``scan_out[4c+i]``), since a hardened tile can only be joined at
+its pins. The top's own compute flops form four more chains
+(``scan_in[19:16]``) and its fabric flops one chain (``scan_in[20]``), so no
+chain mixes clocks. Scan shift runs at 200 MHz on both clocks.
