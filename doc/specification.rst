@@ -323,8 +323,9 @@ edge. The AHB-Lite port, the clocks, the resets, ``op_valid``,
 ``op_ready``, ``core_stall`` and scan enter on the west edge.
 
 The channels carry the broadcast control east along the rows, the lane
-counts back west, and the clock. A row channel of 8.64 um has about 180
-tracks on each of M2, M4 and M6, against about 160 nets per row.
+counts back west, and the clock. A row channel of 8.64 um has 180 tracks
+on M4 and 135 on M6, against about 60 nets per row (the shared broadcast
+of 26 bits and each tile's count and saturation flags).
 
 Clocks
 ------
