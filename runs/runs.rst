@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each run that reached a stage worth keeping. Setup figures are
+at SS, hold at FF, both with 5% derates and the sign-off uncertainties.
+Overflow is global routing's, DRC the detailed router's count.
+
+=================  ==========  ===========  ==========  =========  ========  ========  =====  =================
+Run                Level       Stage        WNS (ps)    TNS (ps)   Hold      Overflow  DRC    Area
+=================  ==========  ===========  ==========  =========  ========  ========  =====  =================
+tile-place-1       cbfp_tile   placement    0 (+49.8)   0          -0.4 id.  n/a       n/a    2,350 um2 cells
+array-place-1      cbfp_array  placement    0 (+50.5)   0          +0.7 id.  n/a       n/a    338.5 x 301.3 um
+=================  ==========  ===========  ==========  =========  ========  ========  =====  =================
+
+"id." marks hold with ideal clocks. Records: ``trial-synthesis.rst``,
+``placement.rst``, ``placed-loop-paths.rst``.
