@@ -56,10 +56,6 @@ tile-place: tile-floorplan
 	$(stage) $(tile_results)/3_place.odb $(tile_results)/2_floorplan.odb $(tile_settings) flow/cbfp_tile/place.tcl -- \
 	  $(tile) do-place
 
-tile-cts: tile-place
-	$(stage) $(tile_results)/4_cts.odb $(tile_results)/3_place.odb $(tile_settings) flow/cbfp_tile/clock.tcl -- \
-	  $(tile) do-cts
-
 # Each timing view is written in a session of its own, since with both
 # corners loaded the fast view takes the slow clock-to-output.
 tile-abstract: tile-place
@@ -120,6 +116,34 @@ early: tile-place array-synth
 	signoff run signoff/cbfp_tile.toml --early $(tile_results)/3_place.odb
 	signoff run signoff/cbfp_array.toml --early $(array_results)/1_2_yosys.v
 
+.PHONY: model model-check function four-state ci
+
+model:
+	python3 model/make_cases.py --accumulators 16
+
+model-check:
+	python3 model/test_model.py
+	python3 model/make_cases.py --accumulators 16 --check
+
+function:
+	signoff run signoff/cbfp_array.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
+
+four-state:
+	bash scripts/four_state.sh
+
+# The test command: every step runs, and the last line counts them.
+ci_steps = model-check function four-state ci-flow early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(ci_steps); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # cbfp_tile from the placed database to the hand-off views
 
 tile_backend = $(tile) DESIGN_CONFIG=flow/cbfp_tile/backend.mk
@@ -127,8 +151,105 @@ tile_logs = build/cbfp_tile/logs/asap7/cbfp_tile/base
 tile_step = $(tile_backend) run RUN_SCRIPT=flow/cbfp_tile/$(1).tcl RUN_LOG_NAME_STEM=$(2) OR_ARGS='-metrics $(tile_logs)/$(2).json'
 tile_backend_settings = $(tile_settings) flow/cbfp_tile/backend.mk
 
-.PHONY: tile-scan
+.PHONY: tile-scan tile-grt tile-route tile-final tile-scan-check tile-routed-picture tile-signoff
 
 tile-scan: tile-place
 	$(stage) $(tile_results)/3_6_scan.odb $(tile_results)/3_place.odb $(tile_backend_settings) flow/cbfp_tile/scan.tcl -- \
 	  $(call tile_step,scan,3_6_scan)
+
+tile-cts: tile-scan
+	$(stage) $(tile_results)/4_cts.odb $(tile_results)/3_6_scan.odb $(tile_backend_settings) flow/cbfp_tile/clock_tree.tcl \
+	  flow/cbfp_tile/clock.tcl -- \
+	  $(call tile_step,clock_tree,4_1_cts)
+
+tile-grt: tile-cts
+	$(stage) $(tile_results)/5_1_grt.odb $(tile_results)/4_cts.odb $(tile_backend_settings) -- \
+	  $(tile_backend) do-5_1_grt
+
+tile-route: tile-grt
+	$(stage) $(tile_results)/5_route.odb $(tile_results)/5_1_grt.odb $(tile_backend_settings) -- \
+	  $(tile_backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+tile-final: tile-route
+	$(stage) $(tile_results)/6_final.odb $(tile_results)/5_route.odb $(tile_backend_settings) -- \
+	  $(tile_backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+tile-scan-check: tile-final
+	scripts/scan_shift.sh $(tile_results)/6_final.v $(tile_results)/cbfp_tile_scan_chains.txt build/cbfp_tile/scan_shift
+
+tile-routed-picture: tile-final
+	$(PYTHON_EXE) scripts/gds_image.py $(tile_results)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  build/cbfp_tile/tile_routed.png
+
+tile-signoff: tile-final
+	signoff run signoff/cbfp_tile.toml --out build/signoff/cbfp_tile -j 8
+
+# cbfp_array from the placed database to the hand-off views
+
+array_backend = $(array) DESIGN_CONFIG=flow/cbfp_array/backend.mk TILE_VIEWS=$(abspath $(array_tile_views))
+array_logs = build/cbfp_array/logs/asap7/cbfp_array/base
+array_step = $(array_backend) run RUN_SCRIPT=flow/cbfp_array/$(1).tcl RUN_LOG_NAME_STEM=$(2) OR_ARGS='-metrics $(array_logs)/$(2).json'
+array_backend_settings = $(array_settings) flow/cbfp_array/backend.mk
+
+# The top's tree is balanced to the tile's insertion delay, which only a view
+# from a tile with its tree carries. Until the tile is routed, its views are
+# made here from its clock-tree database.
+tile_tree_views = build/cbfp_array/tile_views
+array_tile_views = $(if $(wildcard $(tile_results)/6_final.gds),$(tile_results),$(tile_tree_views))
+array_views = $(addprefix $(array_tile_views)/,cbfp_tile_slow.lib cbfp_tile_fast.lib cbfp_tile_typical.lib) \
+  $(tile_results)/cbfp_tile.lef
+
+.PHONY: array-tile-views array-scan array-clock array-grt array-route array-final array-gds
+
+array-tile-views:
+	mkdir -p $(tile_tree_views)
+	for corner in slow fast typical; do \
+	  $(stage) $(tile_tree_views)/cbfp_tile_$$corner.lib $(tile_results)/4_cts.odb constraints/cbfp_tile.sdc \
+	    flow/cbfp_array/tile_view.tcl -- \
+	    $(array) run RUN_SCRIPT=flow/cbfp_array/tile_view.tcl RUN_LOG_NAME_STEM=tile_view_$$corner VIEW_CORNER=$$corner \
+	    TILE_DATABASE=$(abspath $(tile_results)/4_cts.odb) TILE_VIEWS=$(abspath $(tile_tree_views)) || exit 1; \
+	done
+
+array-scan: array-place array-tile-views
+	$(stage) $(array_results)/3_6_scan.odb $(array_results)/3_place.odb $(array_backend_settings) flow/cbfp_array/scan.tcl \
+	  $(array_views) -- \
+	  $(call array_step,scan,3_6_scan)
+
+array-clock: array-scan
+	$(stage) $(array_results)/4_cts.odb $(array_results)/3_6_scan.odb $(array_backend_settings) flow/cbfp_array/clock_tree.tcl \
+	  flow/cbfp_array/clock.tcl $(array_views) -- \
+	  $(call array_step,clock_tree,4_1_cts)
+
+array-grt: array-clock
+	$(stage) $(array_results)/5_1_grt.odb $(array_results)/4_cts.odb $(array_backend_settings) flow/cbfp_array/route.tcl \
+	  $(array_views) -- \
+	  $(array_backend) PRE_GLOBAL_ROUTE_TCL=$(abspath flow/cbfp_array/route.tcl) do-5_1_grt
+
+array-route: array-grt
+	$(stage) $(array_results)/5_route.odb $(array_results)/5_1_grt.odb $(array_backend_settings) -- \
+	  $(array_backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+array-final: array-route
+	$(stage) $(array_results)/6_final.odb $(array_results)/5_route.odb $(array_backend_settings) flow/cbfp_array/final.tcl \
+	  $(array_views) -- \
+	  $(array_backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+array-gds: array-final
+	$(stage) $(array_results)/6_final.gds $(array_results)/6_final.odb $(tile_results)/6_final.gds -- \
+	  $(array_backend) do-gds
+
+# cbfp_array checks: the scan chain description, a shift through every chain and the skew over both levels
+
+.PHONY: array-scan-chains array-scan-shift array-skew
+
+array-scan-chains: array-scan
+	$(PYTHON_EXE) scripts/scan_chains_array.py $(tile_results)/cbfp_tile_scan_chains.txt \
+	  $(array_results)/cbfp_array_own_chains.txt > $(array_results)/cbfp_array_scan_chains.txt
+
+array-scan-shift: array-final array-scan-chains
+	scripts/scan_shift_array.sh $(array_results)/6_final.v $(tile_results)/6_final.v \
+	  $(array_results)/cbfp_array_scan_chains.txt build/cbfp_array/scan_shift
+
+array-skew: array-clock
+	$(array_backend) run RUN_SCRIPT=scripts/array_skew.tcl RUN_LOG_NAME_STEM=array_skew SKEW_LIMIT=100 \
+	  DATABASE=$(abspath $(array_results)/$(if $(wildcard $(array_results)/6_final.odb),6_final,4_cts).odb)

@@ -10,7 +10,27 @@ the top level `cbfp_array`.
 
 ![Placed cbfp_array](runs/cbfp_array_placed.png)
 
-STATUS_TABLE
+## Status
+
+Not signed off. Both levels are placed at full size with setup met at the
+slow corner; the clock trees, routing, GDS and the whole `signoff run` are
+under way, and every miss stands in `signoff/pending`. Figures below come
+from the runs named in `runs/runs.rst`, at commit COMMIT.
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| compute clock, SS 0.63 V 100 C, 5% OCV | 1017 ps | worst setup +49.8 ps (tile), +50.5 ps (top), placed | tile-place-1, array-place-1 | placed only |
+| hold at FF | 0 ps | not yet measured with a routed tree | | open |
+| throughput | 1 operation per cycle | 1.0 | bench `test=workload` | met |
+| drain latency | 12 cycles | 12 worst, 7 without a hazard | bench, all runs | met |
+| results bit-exact against the model | every bit | 10 runs pass | bench | met |
+| SLVT share | 28% | 0.0% placed (tile and top) | tile-place-1, array-place-1 | met when placed |
+| tile utilization | 57% | 57.8% | tile-place-1 | met |
+| tile outline | 1.05:1 | 69.12 x 64.80 um (1.067:1) | tile-place-1 | met |
+| channels | 10 um | 9.94 and 8.64 um | array-place-1 | met |
+| skew across the array | 100 ps | not yet measured | | open |
+| static IR drop | 0.5% tile, 1.5% top | not yet measured | | open |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass | `make function` | met |
 
 ## Building and testing
 
