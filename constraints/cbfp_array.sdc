@@ -73,9 +73,11 @@ set fabric [at_mean_arrival hclk]
 #
 # rst_n and hresetn arrive at any time and enter only their reset
 # synchronizers in the control column. Each is launched by its own clock at
-# the port, so that the bound below has a path to act on.
-set_input_delay {*}$compute 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
+# the port, so that the bound below has a path to act on. The launch is the
+# ideal edge, not the mean arrival: the bound ignores clock latency, and a
+# launch at the mean arrival would count the tree's latency as wire delay.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 # The raw resets may change in any cycle, so the wire to the synchronizers is bounded to half a compute period.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] 500
 # The reset synchronizers resolve any arrival, so the raw resets have no hold check.

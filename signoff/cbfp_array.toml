@@ -33,3 +33,33 @@ name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# Supply bumps on a 50 um grid, VDD and VSS alternating, each fed on the M9
+# strap of its net nearest the bump at three points under its pad.
+[power]
+sources.VDD = [
+  ["M9", 30.88, 19.0], ["M9", 30.88, 25.0], ["M9", 30.88, 31.0], ["M9", 30.88, 119.0], ["M9", 30.88, 125.0], ["M9", 30.88, 131.0],
+  ["M9", 30.88, 219.0], ["M9", 30.88, 225.0], ["M9", 30.88, 231.0], ["M9", 74.08, 69.0], ["M9", 74.08, 75.0], ["M9", 74.08, 81.0],
+  ["M9", 74.08, 169.0], ["M9", 74.08, 175.0], ["M9", 74.08, 181.0], ["M9", 74.08, 269.0], ["M9", 74.08, 275.0], ["M9", 74.08, 281.0],
+  ["M9", 117.28, 19.0], ["M9", 117.28, 25.0], ["M9", 117.28, 31.0], ["M9", 117.28, 119.0], ["M9", 117.28, 125.0], ["M9", 117.28, 131.0],
+  ["M9", 117.28, 219.0], ["M9", 117.28, 225.0], ["M9", 117.28, 231.0], ["M9", 182.08, 69.0], ["M9", 182.08, 75.0], ["M9", 182.08, 81.0],
+  ["M9", 182.08, 169.0], ["M9", 182.08, 175.0], ["M9", 182.08, 181.0], ["M9", 182.08, 269.0], ["M9", 182.08, 275.0], ["M9", 182.08, 281.0],
+  ["M9", 225.28, 19.0], ["M9", 225.28, 25.0], ["M9", 225.28, 31.0], ["M9", 225.28, 119.0], ["M9", 225.28, 125.0], ["M9", 225.28, 131.0],
+  ["M9", 225.28, 219.0], ["M9", 225.28, 225.0], ["M9", 225.28, 231.0], ["M9", 268.48, 69.0], ["M9", 268.48, 75.0], ["M9", 268.48, 81.0],
+  ["M9", 268.48, 169.0], ["M9", 268.48, 175.0], ["M9", 268.48, 181.0], ["M9", 268.48, 269.0], ["M9", 268.48, 275.0], ["M9", 268.48, 281.0],
+  ["M9", 333.28, 19.0], ["M9", 333.28, 25.0], ["M9", 333.28, 31.0], ["M9", 333.28, 119.0], ["M9", 333.28, 125.0], ["M9", 333.28, 131.0],
+  ["M9", 333.28, 219.0], ["M9", 333.28, 225.0], ["M9", 333.28, 231.0],
+]
+sources.VSS = [
+  ["M9", 27.68, 69.0], ["M9", 27.68, 75.0], ["M9", 27.68, 81.0], ["M9", 27.68, 169.0], ["M9", 27.68, 175.0], ["M9", 27.68, 181.0],
+  ["M9", 27.68, 269.0], ["M9", 27.68, 275.0], ["M9", 27.68, 281.0], ["M9", 70.88, 19.0], ["M9", 70.88, 25.0], ["M9", 70.88, 31.0],
+  ["M9", 70.88, 119.0], ["M9", 70.88, 125.0], ["M9", 70.88, 131.0], ["M9", 70.88, 219.0], ["M9", 70.88, 225.0], ["M9", 70.88, 231.0],
+  ["M9", 135.68, 69.0], ["M9", 135.68, 75.0], ["M9", 135.68, 81.0], ["M9", 135.68, 169.0], ["M9", 135.68, 175.0], ["M9", 135.68, 181.0],
+  ["M9", 135.68, 269.0], ["M9", 135.68, 275.0], ["M9", 135.68, 281.0], ["M9", 178.88, 19.0], ["M9", 178.88, 25.0], ["M9", 178.88, 31.0],
+  ["M9", 178.88, 119.0], ["M9", 178.88, 125.0], ["M9", 178.88, 131.0], ["M9", 178.88, 219.0], ["M9", 178.88, 225.0], ["M9", 178.88, 231.0],
+  ["M9", 222.08, 69.0], ["M9", 222.08, 75.0], ["M9", 222.08, 81.0], ["M9", 222.08, 169.0], ["M9", 222.08, 175.0], ["M9", 222.08, 181.0],
+  ["M9", 222.08, 269.0], ["M9", 222.08, 275.0], ["M9", 222.08, 281.0], ["M9", 265.28, 19.0], ["M9", 265.28, 25.0], ["M9", 265.28, 31.0],
+  ["M9", 265.28, 119.0], ["M9", 265.28, 125.0], ["M9", 265.28, 131.0], ["M9", 265.28, 219.0], ["M9", 265.28, 225.0], ["M9", 265.28, 231.0],
+  ["M9", 330.08, 69.0], ["M9", 330.08, 75.0], ["M9", 330.08, 81.0], ["M9", 330.08, 169.0], ["M9", 330.08, 175.0], ["M9", 330.08, 181.0],
+  ["M9", 330.08, 269.0], ["M9", 330.08, 275.0], ["M9", 330.08, 281.0],
+]

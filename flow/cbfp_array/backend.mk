@@ -1,0 +1,15 @@
+# cbfp_array from scan stitching to the hand-off views
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# tile views
+export TILE_VIEWS ?= $(TILE_RESULTS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/cbfp_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cbfp_tile_fast.lib
+export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds
+
+# scan
+export SCAN_CHAINS = $(RESULTS_DIR)/cbfp_array_own_chains.txt
+
+# clock tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
