@@ -1,0 +1,75 @@
+First route of the top
+======================
+
+Run ``array-route-1``: the top from its placed database through scan
+stitching, the clock tree, global and detailed routing, fill and GDS, four
+threads. The tiles' views were written from the tile's clock-tree
+database, because the routed tile was not ready when the top's tree was
+built.
+
+Clock tree
+----------
+
+The first attempt stopped in hold repair::
+
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The tile's view then came from its placed database. Its Liberty gave an
+insertion delay of 805 ps at the clock pin but no arc carried it, so the
+tree builder delayed the top's flops by about 800 ps (278 delay buffers)
+and every path into Q missed hold by up to 372 ps. The same run missed
+setup by 806 ps at the reset synchronizer's first stage, because the raw
+resets were launched at the tree's mean arrival while their bound ignores
+clock latency.
+
+Fixes, all in ``flow/cbfp_array/`` and the top's SDC:
+
+- Tile views now come from a database with the tile's own tree
+  (178 to 238 ps at SS), with the clock propagated.
+- The tiles' clock pins are taken off the net before the tree is built, so
+  the builder makes a tree for the top's flops alone, with BUFx12f buffers
+  and M5 wire values. A hand-placed H-tree in the channels (one root, 2, 4
+  and 8 buffers) reaches the 16 tile clock pins within 0.7 ps.
+- One root buffer feeds both trees, and delay buffers go ahead of the
+  earlier root until the top's flops arrive at or just after the tiles'
+  flops. Two were needed: 455.1 ps against 449.4 ps at SS.
+- ``rst_n`` and ``hresetn`` launch at the ideal edge.
+- Hold repair may use the HB delay cells. It then took 1,887 buffers.
+
+Skew over every flop of both levels (``scripts/array_skew.tcl``):
+
+======  ================  ================  ====
+Corner  Top flops         Tile flops        Skew
+======  ================  ================  ====
+SS      429.7 - 506.1 ps  425.1 - 473.7 ps  81.0 ps
+FF      271.1 - 320.2 ps  276.4 - 313.1 ps  49.0 ps
+======  ================  ================  ====
+
+Routing
+-------
+
+The first global route overflowed along the tiles' north edges, 7,728
+congestion markers in the north row. Each of the 384 tied-low ``north_res``
+pins there had its own tie cell and net in the strip of about 1 um above
+the tiles. ``flow/cbfp_array/route.tcl`` gives each tile one tie before
+global routing, and overflow went to 0. That tie now drives 96 pins and
+breaks the slew limit on 427 pins (1,314 ps against 320 ps), so the next
+run splits it into ties of 8 to 12 pins.
+
+===============  ========  ========  ========  ========  ====  ============  =======
+Stage            WNS       TNS       Hold      Overflow  DRC   Cell area     Time
+===============  ========  ========  ========  ========  ====  ============  =======
+clock tree       -45.8 ps  -162 ps   +0.4 ps                   1,794 um2     8 min
+global route     -60.9 ps  -309 ps   +10.0 ps  0               1,807 um2     6 min
+detailed route                                           0     1,807 um2     67 min
+final            -16.4 ps  -23.4 ps  -0.69 ps            0     2,083 um2     3 min
+===============  ========  ========  ========  ========  ====  ============  =======
+
+The worst setup paths at global route were ``scan_in`` into tiles (2,0)
+and (3,0), at -61 ps in the functional mode's budget of 500 ps: the scan
+ports are mid-west and their buffers land on the straight line across the
+tiles. Buffering them along the channels is the fix for the next run.
+
+Not checked in this run: the routed tile's views (the tile's LEF changed
+with its route, so the top must be placed again against it), and the
+whole sign-off run, which started on this database after the fact.
