@@ -56,15 +56,20 @@ tile-place: tile-floorplan
 	$(stage) $(tile_results)/3_place.odb $(tile_results)/2_floorplan.odb $(tile_settings) flow/cbfp_tile/place.tcl -- \
 	  $(tile) do-place
 
-# Each timing view is written in a session of its own, since with both
-# corners loaded the fast view takes the slow clock-to-output.
-tile-abstract: tile-place
-	$(stage) $(tile_results)/cbfp_tile_slow.lib $(tile_results)/3_place.odb $(tile_settings) flow/cbfp_tile/abstract.tcl -- \
-	  $(tile) run CORNERS=slow RUN_SCRIPT=flow/cbfp_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
-	$(stage) $(tile_results)/cbfp_tile_fast.lib $(tile_results)/3_place.odb $(tile_settings) flow/cbfp_tile/abstract.tcl -- \
-	  $(tile) run CORNERS=fast RUN_SCRIPT=flow/cbfp_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast
-	$(stage) $(tile_results)/cbfp_tile_typical.lib $(tile_results)/3_place.odb $(tile_settings) flow/cbfp_tile/abstract.tcl -- \
-	  $(tile) run CORNERS=typical RUN_SCRIPT=flow/cbfp_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical
+# Each view is written in a session of its own corner, since with both
+# corners loaded the fast view takes the slow clock-to-output. The views
+# come from the routed tile. The early checks need only the tile's ports,
+# so they take TILE_VIEW_SOURCE=3_place and skip the tile's route.
+TILE_VIEW_SOURCE ?= 6_final
+tile_view_stage = $(if $(filter 3_place,$(TILE_VIEW_SOURCE)),tile-place,tile-final)
+
+tile-abstract: $(tile_view_stage)
+	for corner in slow fast typical; do \
+	  $(stage) $(tile_results)/cbfp_tile_$$corner.lib $(tile_results)/$(TILE_VIEW_SOURCE).odb $(tile_backend_settings) \
+	    flow/cbfp_tile/abstract.tcl -- \
+	    $(tile_backend) run CORNERS=$$corner ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE) RUN_SCRIPT=flow/cbfp_tile/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
 
 tile-report: tile-place
 	$(tile) run RUN_SCRIPT=scripts/cell_report.tcl RUN_LOG_NAME_STEM=cell_report
@@ -112,7 +117,8 @@ ci-flow: tile-place
 	$(tile) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow
 	$(tile) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-early: tile-place array-synth
+early: tile-place
+	$(MAKE) --no-print-directory array-synth TILE_VIEW_SOURCE=3_place
 	signoff run signoff/cbfp_tile.toml --early $(tile_results)/3_place.odb
 	signoff run signoff/cbfp_array.toml --early $(array_results)/1_2_yosys.v
 
@@ -178,8 +184,7 @@ tile-scan-check: tile-final
 	scripts/scan_shift.sh $(tile_results)/6_final.v $(tile_results)/cbfp_tile_scan_chains.txt build/cbfp_tile/scan_shift
 
 tile-routed-picture: tile-final
-	$(PYTHON_EXE) scripts/gds_image.py $(tile_results)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  build/cbfp_tile/tile_routed.png
+	$(PYTHON_EXE) scripts/gds_image.py $(tile_results)/6_final.gds build/cbfp_tile/tile_routed.png
 
 tile-signoff: tile-final
 	signoff run signoff/cbfp_tile.toml --out build/signoff/cbfp_tile -j 8
@@ -253,3 +258,59 @@ array-scan-shift: array-final array-scan-chains
 array-skew: array-clock
 	$(array_backend) run RUN_SCRIPT=scripts/array_skew.tcl RUN_LOG_NAME_STEM=array_skew SKEW_LIMIT=100 \
 	  DATABASE=$(abspath $(array_results)/$(if $(wildcard $(array_results)/6_final.odb),6_final,4_cts).odb)
+
+# Sign-off of both levels from a clean checkout, then the project's own
+# checks. Every step runs, and the last line counts them.
+
+.PHONY: array-signoff flat-timing signoff handoff
+
+array-signoff: array-gds tile-signoff
+	signoff run signoff/cbfp_array.toml --out build/signoff/cbfp_array -j 8
+
+flat_inputs = build/signoff/cbfp_tile/layout/final.v build/signoff/cbfp_tile/parasitics/$(1).spef \
+  build/signoff/cbfp_array/layout/final.v build/signoff/cbfp_array/parasitics/$(1).spef
+
+flat-timing:
+	scripts/flat_timing.sh SS $(call flat_inputs,SS)
+	scripts/flat_timing.sh FF $(call flat_inputs,FF)
+
+signoff_steps = tile-signoff array-signoff tile-scan-check array-scan-shift four-state flat-timing array-skew ci-flow
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(signoff_steps); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Hand-off views of both levels
+
+handoff_folder = build/handoff
+
+handoff: tile-abstract array-gds array-scan-chains
+	mkdir -p $(handoff_folder)
+	cp $(tile_results)/6_final.gds $(handoff_folder)/cbfp_tile.gds
+	cp $(tile_results)/cbfp_tile.lef $(handoff_folder)/cbfp_tile.lef
+	for corner in slow fast typical; do \
+	  cp $(tile_results)/cbfp_tile_$$corner.lib $(handoff_folder)/cbfp_tile_$$corner.lib; \
+	  cp $(tile_results)/cbfp_tile_$$corner.spef $(handoff_folder)/cbfp_tile_$$corner.spef; \
+	done
+	cp $(tile_results)/6_final.v $(handoff_folder)/cbfp_tile.v
+	cp $(tile_results)/6_final.sdc $(handoff_folder)/cbfp_tile.sdc
+	cp $(tile_results)/cbfp_tile_scan_chains.txt $(handoff_folder)/cbfp_tile_scan_chains.txt
+	for corner in slow fast typical; do \
+	  $(stage) $(array_results)/cbfp_array_$$corner.lib $(array_results)/6_final.odb $(array_backend_settings) \
+	    flow/cbfp_tile/abstract.tcl -- \
+	    $(array_backend) run CORNERS=$$corner ABSTRACT_SOURCE=6_final RUN_SCRIPT=flow/cbfp_tile/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	  cp $(array_results)/cbfp_array_$$corner.lib $(array_results)/cbfp_array_$$corner.spef $(handoff_folder)/; \
+	done
+	cp $(array_results)/6_final.gds $(handoff_folder)/cbfp_array.gds
+	cp $(array_results)/cbfp_array.lef $(handoff_folder)/cbfp_array.lef
+	cp $(array_results)/6_final.v $(handoff_folder)/cbfp_array.v
+	cp $(array_results)/6_final.sdc $(handoff_folder)/cbfp_array.sdc
+	cp $(array_results)/cbfp_array_scan_chains.txt $(handoff_folder)/scan_chains.txt
+	cp pins/cbfp_array.pins pins/cbfp_tile.pins $(handoff_folder)/

@@ -69,19 +69,18 @@ source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# asynchronous resets
+# compute reset
 #
-# rst_n and hresetn arrive at any time and enter only their reset
-# synchronizers in the control column. Each is launched by its own clock at
-# the port, so that the bound below has a path to act on. The launch is the
-# ideal edge, not the mean arrival: the bound ignores clock latency, and a
-# launch at the mean arrival would count the tree's latency as wire delay.
+# rst_n arrives at any time and enters only its two reset synchronizers in
+# the control column. It is launched by clk at the port, so that the bound
+# below has a path to act on. The launch is the ideal edge, not the mean
+# arrival: the bound ignores clock latency, and a launch at the mean arrival
+# would count the tree's latency as wire delay.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock hclk 0 [get_ports hresetn]
-# The raw resets may change in any cycle, so the wire to the synchronizers is bounded to half a compute period.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] 500
-# The reset synchronizers resolve any arrival, so the raw resets have no hold check.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# The raw reset may change in any cycle, so the wire to the synchronizers is bounded to half a compute period.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 500
+# The reset synchronizers resolve any arrival, so the raw reset has no hold check.
+set_false_path -hold -from [get_ports rst_n]
 
 # Chain 20 runs through the fabric flops; every other chain is clocked by clk.
 set compute_scan_in {}
@@ -93,7 +92,8 @@ for {set chain 0} {$chain < 20} {incr chain} {
 
 set compute_inputs [concat [get_ports {op_valid core_stall op_code* op_acc* op_a_exp* op_b_exp* op_a_data* op_b_data* scan_en}] $compute_scan_in]
 set compute_outputs [concat [get_ports {op_ready res_valid res_exp* res_data*}] $compute_scan_out]
-set fabric_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in[20]}]
+# AHB-Lite releases hresetn synchronously to hclk, so it is timed as a bus input.
+set fabric_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in[20]}]
 set fabric_outputs [get_ports {hrdata* hreadyout hresp scan_out[20]}]
 
 if {$mode eq "shift"} {

@@ -26,7 +26,44 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "cbfp_array_tb",
+    "files": [
+      "rtl/cbfp_ahb.sv",
+      "rtl/cbfp_exponent.sv",
+      "rtl/cbfp_sync.sv",
+      "rtl/cbfp_handshake.sv",
+      "rtl/cbfp_registers.sv",
+      "rtl/cbfp_reset_sync.sv",
+      "rtl/cbfp_result.sv",
+      "rtl/cbfp_sequencer.sv",
+      "rtl/cbfp_tracking.sv",
+      "rtl/cbfp_array.sv",
+      "tb/cbfp_bench_pkg.sv",
+      "tb/cbfp_ahb_master.sv",
+      "tb/cbfp_port_agent.sv",
+      "tb/cbfp_array_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "instance": "dut.g_column[0].g_row[0].tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +case=random1 +seed=1",
+      "+test=random +case=random2 +seed=2",
+      "+test=extremes",
+      "+test=ahb",
+      "+test=reset_compute",
+      "+test=reset_fabric",
+      "+test=reset_cross +seed=3",
+      "+test=stall_ready",
+      "+test=clear"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/cbfp_model.py",
   "macros": [],

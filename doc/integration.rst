@@ -11,19 +11,20 @@ Views
 
 ``make handoff`` builds the views into ``build/handoff/``:
 
-==============================  ================================================
-View                            Contents
-==============================  ================================================
-``cbfp_array.gds``              layout, tiles included
-``cbfp_array.lef``              abstract, pins on M5 (south) and M4 (west)
-``cbfp_array_{ss,ff}.lib``      timing views, each written in its own session
-``cbfp_array.v``                final netlist
-``cbfp_array_{ss,ff}.spef``     parasitics
-``cbfp_array.sdc``              constraints of mode ``func``
-``cbfp_array.pins``             the pin order, also in ``pins/``
-``scan_chains.txt``             each chain's flops in shift order
-==============================  ================================================
+=========================================  =============================================
+View                                       Contents
+=========================================  =============================================
+``cbfp_array.gds``                         layout, tiles included
+``cbfp_array.lef``                         abstract, pins on M5 (south) and M4 (west)
+``cbfp_array_{slow,typical,fast}.lib``     timing views at SS, TT and FF
+``cbfp_array.v``                           final netlist
+``cbfp_array_{slow,typical,fast}.spef``    parasitics
+``cbfp_array.sdc``                         constraints of mode ``func``
+``cbfp_array.pins``                        the pin order, also in ``pins/``
+``scan_chains.txt``                        each chain's flops in shift order
+=========================================  =============================================
 
+Each timing view is written in a session of its own corner.
 The same set exists for ``cbfp_tile``, for flat timing at the core level.
 The timing views come without a driving cell on the clock port, so the
 core's own clock driver is counted once.

@@ -63,3 +63,41 @@ sources.VSS = [
   ["M9", 330.08, 69.0], ["M9", 330.08, 75.0], ["M9", 330.08, 81.0], ["M9", 330.08, 169.0], ["M9", 330.08, 175.0], ["M9", 330.08, 181.0],
   ["M9", 330.08, 269.0], ["M9", 330.08, 275.0], ["M9", 330.08, 281.0],
 ]
+
+# AHB-Lite releases hresetn synchronously to hclk, so it has the bus's budget.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+# AHB-Lite inputs that the slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]",
+  "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]",
+  "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
+  "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]",
+  "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "SEQ is taken as NONSEQ, and CONTROL, the only writable register, has two bits"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["handshake.request", "handshake.acknowledge"]
+reason = "four-phase request and acknowledge between hclk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the compute reset, synchronized into clk and into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["handshake.access_write", "handshake.access_address", "handshake.access_data"]
+reason = "held by the fabric side while its request is high; the compute side reads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["handshake.response_data"]
+reason = "held by the compute side while its acknowledge is high; the fabric side loads it only on the synchronized acknowledge"

@@ -1,4 +1,4 @@
-# cbfp_tile scan chains, stitched by location on the placed database
+# cbfp_tile scan chains and feedthrough buffers, on the placed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
@@ -91,11 +91,47 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set length [llength $order]
   puts $file "chain $chain scan_in\[$chain\] scan_out\[$chain\] $length [expr {$length % 2 ? "yes" : "no"}]"
   foreach flop $order {
-    puts $file "  [$flop getName]"
+    puts $file "  [string map {\\ {}} [$flop getName]]"
   }
   puts "Chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
 }
 close $file
+
+# Feedthrough buffers
+#
+# The flow's port buffering leaves out nets that run from an input port
+# straight to an output port, so each feedthrough gets one buffer midway
+# between its south and north pins. With an LVT BUFx4 the crossing takes
+# 69 ps of its 100 ps share at the slow corner, where an RVT BUFx2 took 80.
+set feedthrough_master [$db findMaster BUFx4_ASAP7_75t_L]
+set feedthroughs 0
+foreach output [$block getBTerms] {
+  if {[$output getIoType] ne "OUTPUT" || [$output getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$output getNet]
+  set input ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set input $bterm
+    }
+  }
+  if {$input eq "" || [llength [$net getITerms]]} {
+    continue
+  }
+  lassign [port_location [$input getName]] x_in y_in
+  lassign [port_location [$output getName]] x_out y_out
+  set buffer [odb::dbInst_create $block $feedthrough_master "feedthrough_buffer_$feedthroughs"]
+  $buffer setLocation [expr {($x_in + $x_out) / 2}] [expr {($y_in + $y_out) / 2}]
+  $buffer setPlacementStatus PLACED
+  $output disconnect
+  set buffered [odb::dbNet_create $block "feedthrough_buffered_$feedthroughs"]
+  $output connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  incr feedthroughs
+}
+puts "Buffered $feedthroughs feedthroughs."
 
 # Legalize the port buffers, then size the new nets
 global_connect

@@ -10,27 +10,38 @@ the top level `cbfp_array`.
 
 ![Placed cbfp_array](runs/cbfp_array_placed.png)
 
+The placed top: 16 tiles in a 4x4 array, the control column west of it and
+the port and result registers in the south strip (run `array-place-1`).
+
 ## Status
 
-Not signed off. Both levels are placed at full size with setup met at the
-slow corner; the clock trees, routing, GDS and the whole `signoff run` are
-under way, and every miss stands in `signoff/pending`. Figures below come
-from the runs named in `runs/runs.rst`, at commit COMMIT.
+Not signed off. The tile has been through a whole `signoff run` with every
+check passing but `record`. The top has been routed to GDS and through a
+whole `signoff run`, against views of the tile from before its route, and
+misses slew, one setup path, clock slew, IR drop and LVS. Every miss stands
+in `signoff/pending` with its figure and cause. Figures below come from the
+runs named in `runs/runs.rst`, at commit COMMIT.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| compute clock, SS 0.63 V 100 C, 5% OCV | 1017 ps | worst setup +49.8 ps (tile), +50.5 ps (top), placed | tile-place-1, array-place-1 | placed only |
-| hold at FF | 0 ps | not yet measured with a routed tree | | open |
+| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps | tile +46.1 ps; top -24.5 ps (3 endpoints, stage R) | tile-route-1, array-route-1 | tile met, top open |
+| hold at FF | 0 ps | tile +5.7 ps; top met in its sign-off run | tile-route-1, array-route-1 | met per level |
+| flat timing across the tiles | 0 ps | setup -143.7 ps, hold +4.0 ps on global-route estimates | `scripts/flat_timing.sh` | open |
+| skew over all flops of both levels | 100 ps | 81.0 ps at SS, 49.0 ps at FF | array-route-1, `scripts/array_skew.tcl` | met |
 | throughput | 1 operation per cycle | 1.0 | bench `test=workload` | met |
-| drain latency | 12 cycles | 12 worst, 7 without a hazard | bench, all runs | met |
-| results bit-exact against the model | every bit | 10 runs pass | bench | met |
-| SLVT share | 28% | 0.0% placed (tile and top) | tile-place-1, array-place-1 | met when placed |
-| tile utilization | 57% | 57.8% | tile-place-1 | met |
+| drain latency | 12 cycles | 12 at worst, 7 without a hazard | bench, all runs | met |
+| results bit-exact against the model | every bit | ten bench runs pass, RTL and gates | bench, gatesim | met |
+| SLVT share | 28% | tile 0.5%, top 1.4% of logic cells in the final netlists | tile-route-1, array-route-1 | met |
+| tile utilization | 57% | 57.8% placed, 63.6% routed | tile-place-1, tile-route-1 | open |
 | tile outline | 1.05:1 | 69.12 x 64.80 um (1.067:1) | tile-place-1 | met |
 | channels | 10 um | 9.94 and 8.64 um | array-place-1 | met |
-| skew across the array | 100 ps | not yet measured | | open |
-| static IR drop | 0.5% tile, 1.5% top | not yet measured | | open |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass | `make function` | met |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.27%; top 2.48% VDD, 4.40% VSS | tile-route-1, array-route-1 | tile met, top open |
+| DRC, LVS | clean | tile clean; top 1,924 LVS shorts through the tile feedthroughs | tile-route-1, array-route-1 | tile met, top open |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches of the tile; mutants pass at both levels | `make function`, tile-route-1 | met |
+
+The project's own checks: `scripts/four_state.sh` passes; the scan shift
+through every chain passes at both levels; `scripts/check_floorplan.tcl`
+passes on the placed tile; flat timing fails as above.
 
 ## Building and testing
 
@@ -39,15 +50,18 @@ The test command, which `.ci/run` calls:
     make ci
 
 It checks the model and its vectors, runs `signoff run signoff/cbfp_array.toml
---only lock,design,bench,coverage,mutants`, takes `cbfp_tile` through
-placement and holds it to the floorplan and scan targets, and runs
-`signoff run --early` at both levels. Other targets:
+--only lock,design,bench,coverage,mutants`, runs the four-state reset
+simulation, takes `cbfp_tile` through placement and holds it to the
+floorplan and scan targets, and runs `signoff run --early` at both levels.
+It takes about 20 minutes. Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make array-place` | a level through placement |
 | `make early` | `signoff run --early` at both levels |
+| `make signoff` | both levels to GDS, `signoff run` at each, then the project's own checks (hours) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and scan chains of both levels |
 
 Every stage of the flow keeps its database under `build/` and is redone
 only when its inputs' content changes. `build/` may be a link to a cache
