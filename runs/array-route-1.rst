@@ -73,3 +73,27 @@ tiles. Buffering them along the channels is the fix for the next run.
 Not checked in this run: the routed tile's views (the tile's LEF changed
 with its route, so the top must be placed again against it), and the
 whole sign-off run, which started on this database after the fact.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/cbfp_array.toml`` on this database, with the routed
+tile's views named as the macro. Bench, gate-level runs, coverage,
+mutants, equivalence, the RTL match, power, routing, grid, placement,
+hold and the SDC checks passed. These failed::
+
+    FAIL  structure    fail unread_input: 31 unread inputs not listed under [[allow]] what = "unread_input": htrans[0], hwdata[10], ...
+    FAIL  electrical   fail slew/func/SS: 421 pins over; worst g_column[3].g_row[3].tile/north_res[95] 2.84 ns (at most 0.32)
+    FAIL  slack        fail setup/func/SS: -0.024469 ns (at least 0), exponent/entry_shift[0]$_DFF_P_/QN to g_column[3].g_row[3].tile/ctl_shift[0]; 3 of 6046 endpoints miss
+    FAIL  crossings    fail unlisted/func: 211 crossings with no [[crossing]] entry: handshake.access_address[3] (hclk) to registers.enable (clk), ...
+    FAIL  macros       fail lef/cbfp_tile: 2 differences from the LEF that the layout was made with: the obstructions on SLVTN, the obstructions on SLVTP
+    FAIL  clocks       fail slew/func/TT: 223.51 ps (at most 60), result/g_column[0].data[54]$_DFF_P_/CLK; 118 of 2242 pins over
+    FAIL  ir           fail drop/VDD: 2.4813 % (at most 1.5); fail drop/VSS: 4.3957 % (at most 1.5)
+    FAIL  lvs          fail shorts: 1924 shorts: g_column[3].g_row[0].north_a[95] to g_column[3].g_row[1].north_a[63] to ...
+
+The unread AHB-Lite bits and the crossings were configuration: the
+sign-off file now lists them with their reasons, and a run of
+``--only structure,crossings`` on the same database passed both. The same
+run showed ``hresetn`` needing a port budget once it was timed as a bus
+input, which the file now gives. The other misses stand in
+``signoff/pending``. DRC had not finished when this record was written.

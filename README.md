@@ -20,7 +20,11 @@ check passing but `record`. The top has been routed to GDS and through a
 whole `signoff run`, against views of the tile from before its route, and
 misses slew, one setup path, clock slew, IR drop and LVS. Every miss stands
 in `signoff/pending` with its figure and cause. Figures below come from the
-runs named in `runs/runs.rst`, at commit COMMIT.
+runs named in `runs/runs.rst`. The top's routed run (`array-route-1`) used
+the files of commit bc21907, before hresetn was timed as a bus input. The
+tile's routed run (`tile-route-1`) used the files of commit 19ead38 less
+the feedthrough buffers and the 15 ps hold margin, as its record says. The
+top's DRC had not finished when these figures were taken.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
