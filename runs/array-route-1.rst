@@ -96,4 +96,10 @@ sign-off file now lists them with their reasons, and a run of
 ``--only structure,crossings`` on the same database passed both. The same
 run showed ``hresetn`` needing a port budget once it was timed as a bus
 input, which the file now gives. The other misses stand in
-``signoff/pending``. DRC had not finished when this record was written.
+``signoff/pending``. DRC passed after 50 minutes, the goals (throughput
+and drain latency) passed, and ``levels`` failed because the tile's own run
+is not yet PASS::
+
+    PASS  drc          3 of 3 items passed, 2976 s
+    FAIL  levels       fail cbfp_tile: build/signoff/cbfp_tile/report.json says FAIL
+    SIGNOFF FAIL cbfp_array (not signed off): 20 passed; failed: structure, crossings, macros, ir, lvs, slack, clocks, electrical, levels, record

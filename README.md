@@ -23,8 +23,7 @@ in `signoff/pending` with its figure and cause. Figures below come from the
 runs named in `runs/runs.rst`. The top's routed run (`array-route-1`) used
 the files of commit bc21907, before hresetn was timed as a bus input. The
 tile's routed run (`tile-route-1`) used the files of commit 19ead38 less
-the feedthrough buffers and the 15 ps hold margin, as its record says. The
-top's DRC had not finished when these figures were taken.
+the feedthrough buffers and the 15 ps hold margin, as its record says.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -40,7 +39,7 @@ top's DRC had not finished when these figures were taken.
 | tile outline | 1.05:1 | 69.12 x 64.80 um (1.067:1) | tile-place-1 | met |
 | channels | 10 um | 9.94 and 8.64 um | array-place-1 | met |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.27%; top 2.48% VDD, 4.40% VSS | tile-route-1, array-route-1 | tile met, top open |
-| DRC, LVS | clean | tile clean; top 1,924 LVS shorts through the tile feedthroughs | tile-route-1, array-route-1 | tile met, top open |
+| DRC, LVS | clean | tile clean; top DRC clean, 1,924 LVS shorts through the tile feedthroughs | tile-route-1, array-route-1 | tile met, top open |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches of the tile; mutants pass at both levels | `make function`, tile-route-1 | met |
 
 The project's own checks: `scripts/four_state.sh` passes; the scan shift
