@@ -12,8 +12,9 @@ tile-place-1       cbfp_tile   placement    0 (+49.8)   0          -0.4 id.  n/a
 array-place-1      cbfp_array  placement    0 (+50.5)   0          +0.7 id.  n/a       n/a    338.5 x 301.3 um
 tile-trial-route   cbfp_tile   route        -161.6 cts  -4,631     n/a       0         0      2,350 um2 cells
 tile-route-1       cbfp_tile   sign-off     +46.1       0          +5.7      0         0      2,646 um2 cells
+tile-route-2       cbfp_tile   sign-off     +19.2       0          +10.7     0         0      2,735 um2 cells
 array-route-1      cbfp_array  GDS          -16.4       -23.4      -0.69     0         0      2,083 um2 cells
 =================  ==========  ===========  ==========  =========  ========  ========  =====  =================
 
 "id." marks hold with ideal clocks. Records: ``trial-synthesis.rst``,
-``placement.rst``, ``placed-loop-paths.rst``, ``trial-tile-route.rst``, ``tile-route-1.rst``, ``array-route-1.rst``, ``mutants.rst``.
+``placement.rst``, ``placed-loop-paths.rst``, ``trial-tile-route.rst``, ``tile-route-1.rst``, ``tile-route-2.rst``, ``array-route-1.rst``, ``mutants.rst``.

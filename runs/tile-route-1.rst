@@ -4,8 +4,9 @@ Tile to GDS and its first whole sign-off run
 Run ``tile-route-1``: the placed tile (``tile-place-1``) through scan
 stitching, the clock tree, routing, fill and GDS, then
 ``signoff run signoff/cbfp_tile.toml`` whole. Every check passed but
-``record``, which needs a first row in ``runs/signoff.csv``::
+``electrical`` and ``record``::
 
+    FAIL  electrical: port_buffers: 576 ports meet logic with no buffer or pad between: north_a[0], ...
     FAIL  record: runs/signoff.csv has no row for cbfp_tile: run once with --record, and commit it
 
 Changes against the trial route (``trial-tile-route.rst``), each from what
@@ -52,9 +53,5 @@ wires, since the flow's port buffering leaves out nets that run from an
 input port straight to an output port, and the top's LVS shows each chain
 of them as shorts (``array-route-1.rst``).
 
-The committed tile settings are those of the next run, ``tile-route-2``:
-one LVT BUFx4 midway along every feedthrough (69 ps of the 100 ps share at
-SS) and hold repaired to 15 ps (``flow/cbfp_tile/scan.tcl`` and
-``backend.mk``). That run was still in detailed routing when this record
-was written, and nothing of it is judged here. ``tile-route-1`` ran with a
-hold margin of 10 ps and no feedthrough buffers.
+The next run, ``tile-route-2``, adds one LVT BUFx4 midway along every
+feedthrough and repairs hold to 15 ps (``tile-route-2.rst``).

@@ -6,20 +6,21 @@ taken through the flow's stock clock tree, global and detailed routing,
 four threads, to learn the route's cost and what the tree does to timing
 before the real run.
 
-After the tree the tile missed setup by 162 ps at SS (TNS -4,631 ps),
-where placement had met it with +50 ps::
+The flow's clock-tree report of this run reads a setup miss of 162 ps at
+SS (TNS -4,631 ps), 248 ps of hold and 2,382 hold violations::
 
     cts final report_wns
     wns max -161.64
 
-The worst path starts at ``s_stored_imag[3]``, behind the clock gate of
-stage S, and ends at ``south_res[16]``. The stock tree clocked that register
-at 242 ps, through the gate and two more buffer levels, while the ungated
-flops sat near 100 to 130 ps. The port budgets count from the mean arrival,
-so a late launch on an output path (and a late capture on an input path,
-``south_a[29]`` to ``t1_a_imag[13]`` at -248 ps) loses the difference. The
-fix for the real run is to balance the gated branches against the free
-ones, not to move the budgets.
+These are not the tile's timing. The flow writes them before the hook that
+reads the SDC again after the tree, so the port budgets still counted from
+an ideal clock, and the same log then reports
+``[INFO RSZ-0098] No setup violations found``. Read one corner at a time
+after the tree, the same database had +61.2 ps at SS, and routed and
+extracted +46.4 ps at SS and +6.7 ps at FF. The register clocks spread
+from 231 to 274 ps at SS with the stock tree, which the real run narrowed
+(``tile-route-2.rst``). The stage metrics of the clock tree are therefore
+not read as timing in these records.
 
 Global routing had no overflow and used 27% of the resources (M2 45%,
 M5 31%). Detailed routing started with 4,912 violations, was clean after
