@@ -39,7 +39,7 @@ tile_views = $(tile_results)/cbfp_tile.lef $(tile_results)/cbfp_tile_slow.lib $(
   $(tile_results)/cbfp_tile_typical.lib
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-abstract tile-report tile-picture
-.PHONY: array-synth array-floorplan array-place array-cts array-report array-picture ci-flow early pins
+.PHONY: array-synth array-floorplan array-place array-report array-picture power-sources ci-flow early pins
 
 # cbfp_tile
 
@@ -96,16 +96,18 @@ array-place: array-floorplan
 	  $(tile_views) -- \
 	  $(array) do-place
 
-array-cts: array-place
-	$(stage) $(array_results)/4_cts.odb $(array_results)/3_place.odb $(array_settings) flow/cbfp_array/clock.tcl $(tile_views) -- \
-	  $(array) do-cts
-
 array-report: array-place
 	$(array) run RUN_SCRIPT=scripts/cell_report.tcl RUN_LOG_NAME_STEM=cell_report
 
 array-picture: array-place
 	ODB_FILE=$(array_results)/3_place.odb BOXES_FILE=build/cbfp_array/placed_boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_image.py build/cbfp_array/placed_boxes.txt build/cbfp_array/cbfp_array_placed.png
+
+# The bump sources in the top's sign-off file follow its grid. Run this after
+# a change to flow/cbfp_array/pdn.tcl, and commit the file.
+power-sources: array-floorplan
+	DATABASE=$(array_results)/2_floorplan.odb CONFIGURATION=signoff/cbfp_array.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl
 
 # checks
 
@@ -243,9 +245,13 @@ array-gds: array-final
 	$(stage) $(array_results)/6_final.gds $(array_results)/6_final.odb $(tile_results)/6_final.gds -- \
 	  $(array_backend) do-gds
 
+# routed timing of the loop stages (review findings R8 to R10)
+array-loop-report: array-final
+	$(array_backend) run RUN_SCRIPT=flow/cbfp_array/loop_report.tcl RUN_LOG_NAME_STEM=loop_report_routed LOOP_STAGE=6_final
+
 # cbfp_array checks: the scan chain description, a shift through every chain and the skew over both levels
 
-.PHONY: array-scan-chains array-scan-shift array-skew
+.PHONY: array-scan-chains array-scan-shift array-skew array-loop-report
 
 array-scan-chains: array-scan
 	$(PYTHON_EXE) scripts/scan_chains_array.py $(tile_results)/cbfp_tile_scan_chains.txt \
@@ -262,9 +268,10 @@ array-skew: array-clock
 # Sign-off of both levels from a clean checkout, then the project's own
 # checks. Every step runs, and the last line counts them.
 
-.PHONY: array-signoff flat-timing signoff handoff
+.PHONY: array-signoff flat-timing ir-total signoff handoff
 
-array-signoff: array-gds tile-signoff
+# The top's levels check reads the tile's report, so tile-signoff runs first.
+array-signoff: array-gds
 	signoff run signoff/cbfp_array.toml --out build/signoff/cbfp_array -j 8
 
 flat_inputs = build/signoff/cbfp_tile/layout/final.v build/signoff/cbfp_tile/parasitics/$(1).spef \
@@ -274,7 +281,11 @@ flat-timing:
 	scripts/flat_timing.sh SS $(call flat_inputs,SS)
 	scripts/flat_timing.sh FF $(call flat_inputs,FF)
 
-signoff_steps = tile-signoff array-signoff tile-scan-check array-scan-shift four-state flat-timing array-skew ci-flow
+# The tiles' own drop comes on top of the top's, against 2% a rail.
+ir-total:
+	$(PYTHON_EXE) scripts/ir_total.py build/signoff/cbfp_array/report.json build/signoff/cbfp_tile/report.json
+
+signoff_steps = tile-signoff array-signoff tile-scan-check array-scan-shift four-state flat-timing ir-total array-skew ci-flow
 
 signoff:
 	@passed=0; failed=0; \

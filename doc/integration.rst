@@ -61,15 +61,16 @@ Port timing
 Delays count from the clock edge at the block's port registers, at the
 slow corner.
 
-==========================================  ============  ==============
-Ports                                       Direction     Budget
-==========================================  ============  ==============
-``op_code``, ``op_acc``, exponents, data    in            arrive by 410 ps
-``res_valid``, ``res_exp``, ``res_data``    out           leave 460 ps before the edge
-``op_valid``, ``core_stall``                in            arrive by 550 ps
-``op_ready``                                out           leave 550 ps before the edge
-AHB-Lite                                    both          1.0 ns
-==========================================  ============  ==============
+==============================================  ============  =========================================
+Ports                                           Direction     Budget
+==============================================  ============  =========================================
+``op_code``, ``op_acc``, exponents, data        in            arrive by 410 ps
+``res_valid``, ``res_exp``, ``res_data``        out           leave 460 ps before the edge
+``op_valid``, ``core_stall``                    in            arrive by 550 ps
+``op_ready``                                    out           leave 550 ps before the edge
+AHB-Lite, ``scan_in[20]``, ``scan_out[20]``     both          1.0 ns
+``scan_in[19:0]``, ``scan_out[19:0]``           both          none outside (no data in functional mode)
+==============================================  ============  =========================================
 
 Scan
 ----

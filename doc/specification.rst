@@ -340,6 +340,19 @@ control column. Clock gates (the kit's ICG behind ``cbfp_clock_gate``)
 hold idle stages and unwritten accumulators, and their test enable is
 ``scan_en``.
 
+At the top, a gate can sit far from its flops (the result register's
+gates were up to 130 um away), and the tree builder then placed the whole
+tree below it beside the gate, so each leaf buffer drove a long wire:
+226 ps of clock slew at SS in ``array-route-1`` against the 60 ps limit.
+Each leaf buffer of the top's tree that stands more than 10 um from the
+middle of its flops is therefore moved there after the tree is built.
+
+The R entry register (``entry_shift``, ``entry_result_exp`` and the rest)
+is loaded by an enable on the free clock rather than behind a gate. It
+feeds every tile's stage R late in the cycle, and behind its gate it was
+clocked up to 140 ps after the top's other registers, which cost the far
+tile (3, 3) 24.5 ps of setup at SS in ``array-route-1``.
+
 Power
 -----
 
@@ -348,6 +361,16 @@ pins are on M6. The top adds M7 straps over everything, joined to the
 tiles' M6 pins, and an M8 and M9 mesh fed at the bump positions. Of the 2%
 static drop allowed per rail, 0.5% goes to the tile and 1.5% to the top,
 because the drops of the two levels add.
+
+The supply bumps stand on a 50 um grid from (25, 25) um, VDD and VSS
+alternating like a chessboard, 21 of each, and each has a 16 um pad. No
+signal routes above M7, so the M8 and M9 straps are as wide and as close
+as the rules allow: 1.92 um wide, each net every 6 um, so a pad covers two
+straps of its net. The first grid had 1.6 um straps every 21.6 um, and its
+spread from each bump gave 2.48% (VDD) and 4.40% (VSS) in
+``array-route-1``. ``scripts/bump_sources.tcl`` writes the feed points
+under each pad into the top's sign-off file, and ``make ir-total`` adds the
+tile's own drop to the top's for the 2% per rail.
 
 Scan
 ----
@@ -360,3 +383,9 @@ of a column for each chain index in its RTL (``scan_in[4c+i]`` through rows
 its pins. The top's own compute flops form four more chains
 (``scan_in[19:16]``) and its fabric flops one chain (``scan_in[20]``), so no
 chain mixes clocks. Scan shift runs at 200 MHz on both clocks.
+
+In shift mode every port has 2 ns of the 5 ns period outside the block. In
+functional mode the chains carry no data, so the compute chains' ends keep
+a bound but no outside budget: a chain of tiles runs from the west edge to
+row 0 of its column and back from row 3, and its wire takes most of a
+cycle. The fabric chain has the bus's 1 ns.

@@ -23,6 +23,12 @@ for input in "${inputs[@]}"; do
   fi
 done
 
+# Two builds in one folder take turns at a stage, and the later one then
+# finds it up to date.
+mkdir -p "$(dirname "$database")"
+exec 9>"$database.lock"
+flock 9
+
 key=$({ sha256sum "${inputs[@]}"; printf '%s\n' "$@"; } | sha256sum | cut -d' ' -f1)
 if [ -f "$database" ] && [ "$(cat "$database.inputs" 2>/dev/null)" = "$key" ]; then
   echo "$database is up to date"

@@ -187,24 +187,21 @@ module cbfp_exponent #(
   logic       bypass;
   logic [5:0] read_exp;
   logic [3:0] read_result_exp;
-  logic       entry_clock;
 
   assign bypass = x1_valid && x1_acc == m1_acc;
   assign read_exp = file_exp[m1_acc];
   assign read_result_exp = read_exp > EXP_RESULT_HIGH ? 4'd15 : read_exp[3:0];
 
-  cbfp_clock_gate entry_gate (
-    .clock       (clk),
-    .enable      (advance && m1_valid),
-    .test_enable (scan_en),
-    .gated_clock (entry_clock)
-  );
-
-  always_ff @(posedge entry_clock) begin
-    entry_empty <= empty[m1_acc];
-    entry_exp <= bypass ? new_exp : read_exp;
-    entry_shift <= bypass ? new_shift : file_shift[m1_acc];
-    entry_result_exp <= empty[m1_acc] ? 4'd0 : bypass ? new_result_exp : read_result_exp;
+  // An enable rather than a clock gate: the entry register feeds every
+  // tile's stage R late in its cycle, and behind a gate it was clocked up to
+  // 140 ps after the top's other registers.
+  always_ff @(posedge clk) begin
+    if (advance && m1_valid) begin
+      entry_empty <= empty[m1_acc];
+      entry_exp <= bypass ? new_exp : read_exp;
+      entry_shift <= bypass ? new_shift : file_shift[m1_acc];
+      entry_result_exp <= empty[m1_acc] ? 4'd0 : bypass ? new_result_exp : read_result_exp;
+    end
   end
 
 endmodule

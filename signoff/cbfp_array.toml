@@ -26,43 +26,119 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan, and the chains are stitched after placement"
 
-# The chains' ends are timed in functional mode too, against the compute
-# clock (the fabric chain against hclk, with a longer budget).
+# The chains carry no data in functional mode, so the compute chains' ends
+# have the whole period there (the fabric chain has the bus's budget).
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
-# Supply bumps on a 50 um grid, VDD and VSS alternating, each fed on the M9
-# strap of its net nearest the bump at three points under its pad.
+# Supply bumps on a 50 um grid, VDD and VSS alternating, each with a 16 um
+# pad that feeds the M9 straps of its net under it.
 [power]
+# bump sources, written by scripts/bump_sources.tcl
 sources.VDD = [
-  ["M9", 30.88, 19.0], ["M9", 30.88, 25.0], ["M9", 30.88, 31.0], ["M9", 30.88, 119.0], ["M9", 30.88, 125.0], ["M9", 30.88, 131.0],
-  ["M9", 30.88, 219.0], ["M9", 30.88, 225.0], ["M9", 30.88, 231.0], ["M9", 74.08, 69.0], ["M9", 74.08, 75.0], ["M9", 74.08, 81.0],
-  ["M9", 74.08, 169.0], ["M9", 74.08, 175.0], ["M9", 74.08, 181.0], ["M9", 74.08, 269.0], ["M9", 74.08, 275.0], ["M9", 74.08, 281.0],
-  ["M9", 117.28, 19.0], ["M9", 117.28, 25.0], ["M9", 117.28, 31.0], ["M9", 117.28, 119.0], ["M9", 117.28, 125.0], ["M9", 117.28, 131.0],
-  ["M9", 117.28, 219.0], ["M9", 117.28, 225.0], ["M9", 117.28, 231.0], ["M9", 182.08, 69.0], ["M9", 182.08, 75.0], ["M9", 182.08, 81.0],
-  ["M9", 182.08, 169.0], ["M9", 182.08, 175.0], ["M9", 182.08, 181.0], ["M9", 182.08, 269.0], ["M9", 182.08, 275.0], ["M9", 182.08, 281.0],
-  ["M9", 225.28, 19.0], ["M9", 225.28, 25.0], ["M9", 225.28, 31.0], ["M9", 225.28, 119.0], ["M9", 225.28, 125.0], ["M9", 225.28, 131.0],
-  ["M9", 225.28, 219.0], ["M9", 225.28, 225.0], ["M9", 225.28, 231.0], ["M9", 268.48, 69.0], ["M9", 268.48, 75.0], ["M9", 268.48, 81.0],
-  ["M9", 268.48, 169.0], ["M9", 268.48, 175.0], ["M9", 268.48, 181.0], ["M9", 268.48, 269.0], ["M9", 268.48, 275.0], ["M9", 268.48, 281.0],
-  ["M9", 333.28, 19.0], ["M9", 333.28, 25.0], ["M9", 333.28, 31.0], ["M9", 333.28, 119.0], ["M9", 333.28, 125.0], ["M9", 333.28, 131.0],
-  ["M9", 333.28, 219.0], ["M9", 333.28, 225.0], ["M9", 333.28, 231.0],
+  ["M9", 23.080, 19.0], ["M9", 23.080, 22.0], ["M9", 23.080, 25.0], ["M9", 23.080, 28.0], ["M9", 23.080, 31.0],
+  ["M9", 29.080, 19.0], ["M9", 29.080, 22.0], ["M9", 29.080, 25.0], ["M9", 29.080, 28.0], ["M9", 29.080, 31.0],
+  ["M9", 23.080, 119.0], ["M9", 23.080, 122.0], ["M9", 23.080, 125.0], ["M9", 23.080, 128.0], ["M9", 23.080, 131.0],
+  ["M9", 29.080, 119.0], ["M9", 29.080, 122.0], ["M9", 29.080, 125.0], ["M9", 29.080, 128.0], ["M9", 29.080, 131.0],
+  ["M9", 23.080, 219.0], ["M9", 23.080, 222.0], ["M9", 23.080, 225.0], ["M9", 23.080, 228.0], ["M9", 23.080, 231.0],
+  ["M9", 29.080, 219.0], ["M9", 29.080, 222.0], ["M9", 29.080, 225.0], ["M9", 29.080, 228.0], ["M9", 29.080, 231.0],
+  ["M9", 71.080, 69.0], ["M9", 71.080, 72.0], ["M9", 71.080, 75.0], ["M9", 71.080, 78.0], ["M9", 71.080, 81.0],
+  ["M9", 77.080, 69.0], ["M9", 77.080, 72.0], ["M9", 77.080, 75.0], ["M9", 77.080, 78.0], ["M9", 77.080, 81.0],
+  ["M9", 71.080, 169.0], ["M9", 71.080, 172.0], ["M9", 71.080, 175.0], ["M9", 71.080, 178.0], ["M9", 71.080, 181.0],
+  ["M9", 77.080, 169.0], ["M9", 77.080, 172.0], ["M9", 77.080, 175.0], ["M9", 77.080, 178.0], ["M9", 77.080, 181.0],
+  ["M9", 71.080, 269.0], ["M9", 71.080, 272.0], ["M9", 71.080, 275.0], ["M9", 71.080, 278.0], ["M9", 71.080, 281.0],
+  ["M9", 77.080, 269.0], ["M9", 77.080, 272.0], ["M9", 77.080, 275.0], ["M9", 77.080, 278.0], ["M9", 77.080, 281.0],
+  ["M9", 119.080, 19.0], ["M9", 119.080, 22.0], ["M9", 119.080, 25.0], ["M9", 119.080, 28.0], ["M9", 119.080, 31.0],
+  ["M9", 125.080, 19.0], ["M9", 125.080, 22.0], ["M9", 125.080, 25.0], ["M9", 125.080, 28.0], ["M9", 125.080, 31.0],
+  ["M9", 131.080, 19.0], ["M9", 131.080, 22.0], ["M9", 131.080, 25.0], ["M9", 131.080, 28.0], ["M9", 131.080, 31.0],
+  ["M9", 119.080, 119.0], ["M9", 119.080, 122.0], ["M9", 119.080, 125.0], ["M9", 119.080, 128.0], ["M9", 119.080, 131.0],
+  ["M9", 125.080, 119.0], ["M9", 125.080, 122.0], ["M9", 125.080, 125.0], ["M9", 125.080, 128.0], ["M9", 125.080, 131.0],
+  ["M9", 131.080, 119.0], ["M9", 131.080, 122.0], ["M9", 131.080, 125.0], ["M9", 131.080, 128.0], ["M9", 131.080, 131.0],
+  ["M9", 119.080, 219.0], ["M9", 119.080, 222.0], ["M9", 119.080, 225.0], ["M9", 119.080, 228.0], ["M9", 119.080, 231.0],
+  ["M9", 125.080, 219.0], ["M9", 125.080, 222.0], ["M9", 125.080, 225.0], ["M9", 125.080, 228.0], ["M9", 125.080, 231.0],
+  ["M9", 131.080, 219.0], ["M9", 131.080, 222.0], ["M9", 131.080, 225.0], ["M9", 131.080, 228.0], ["M9", 131.080, 231.0],
+  ["M9", 173.080, 69.0], ["M9", 173.080, 72.0], ["M9", 173.080, 75.0], ["M9", 173.080, 78.0], ["M9", 173.080, 81.0],
+  ["M9", 179.080, 69.0], ["M9", 179.080, 72.0], ["M9", 179.080, 75.0], ["M9", 179.080, 78.0], ["M9", 179.080, 81.0],
+  ["M9", 173.080, 169.0], ["M9", 173.080, 172.0], ["M9", 173.080, 175.0], ["M9", 173.080, 178.0], ["M9", 173.080, 181.0],
+  ["M9", 179.080, 169.0], ["M9", 179.080, 172.0], ["M9", 179.080, 175.0], ["M9", 179.080, 178.0], ["M9", 179.080, 181.0],
+  ["M9", 173.080, 269.0], ["M9", 173.080, 272.0], ["M9", 173.080, 275.0], ["M9", 173.080, 278.0], ["M9", 173.080, 281.0],
+  ["M9", 179.080, 269.0], ["M9", 179.080, 272.0], ["M9", 179.080, 275.0], ["M9", 179.080, 278.0], ["M9", 179.080, 281.0],
+  ["M9", 221.080, 19.0], ["M9", 221.080, 22.0], ["M9", 221.080, 25.0], ["M9", 221.080, 28.0], ["M9", 221.080, 31.0],
+  ["M9", 227.080, 19.0], ["M9", 227.080, 22.0], ["M9", 227.080, 25.0], ["M9", 227.080, 28.0], ["M9", 227.080, 31.0],
+  ["M9", 221.080, 119.0], ["M9", 221.080, 122.0], ["M9", 221.080, 125.0], ["M9", 221.080, 128.0], ["M9", 221.080, 131.0],
+  ["M9", 227.080, 119.0], ["M9", 227.080, 122.0], ["M9", 227.080, 125.0], ["M9", 227.080, 128.0], ["M9", 227.080, 131.0],
+  ["M9", 221.080, 219.0], ["M9", 221.080, 222.0], ["M9", 221.080, 225.0], ["M9", 221.080, 228.0], ["M9", 221.080, 231.0],
+  ["M9", 227.080, 219.0], ["M9", 227.080, 222.0], ["M9", 227.080, 225.0], ["M9", 227.080, 228.0], ["M9", 227.080, 231.0],
+  ["M9", 269.080, 69.0], ["M9", 269.080, 72.0], ["M9", 269.080, 75.0], ["M9", 269.080, 78.0], ["M9", 269.080, 81.0],
+  ["M9", 275.080, 69.0], ["M9", 275.080, 72.0], ["M9", 275.080, 75.0], ["M9", 275.080, 78.0], ["M9", 275.080, 81.0],
+  ["M9", 281.080, 69.0], ["M9", 281.080, 72.0], ["M9", 281.080, 75.0], ["M9", 281.080, 78.0], ["M9", 281.080, 81.0],
+  ["M9", 269.080, 169.0], ["M9", 269.080, 172.0], ["M9", 269.080, 175.0], ["M9", 269.080, 178.0], ["M9", 269.080, 181.0],
+  ["M9", 275.080, 169.0], ["M9", 275.080, 172.0], ["M9", 275.080, 175.0], ["M9", 275.080, 178.0], ["M9", 275.080, 181.0],
+  ["M9", 281.080, 169.0], ["M9", 281.080, 172.0], ["M9", 281.080, 175.0], ["M9", 281.080, 178.0], ["M9", 281.080, 181.0],
+  ["M9", 269.080, 269.0], ["M9", 269.080, 272.0], ["M9", 269.080, 275.0], ["M9", 269.080, 278.0], ["M9", 269.080, 281.0],
+  ["M9", 275.080, 269.0], ["M9", 275.080, 272.0], ["M9", 275.080, 275.0], ["M9", 275.080, 278.0], ["M9", 275.080, 281.0],
+  ["M9", 281.080, 269.0], ["M9", 281.080, 272.0], ["M9", 281.080, 275.0], ["M9", 281.080, 278.0], ["M9", 281.080, 281.0],
+  ["M9", 323.080, 19.0], ["M9", 323.080, 22.0], ["M9", 323.080, 25.0], ["M9", 323.080, 28.0], ["M9", 323.080, 31.0],
+  ["M9", 329.080, 19.0], ["M9", 329.080, 22.0], ["M9", 329.080, 25.0], ["M9", 329.080, 28.0], ["M9", 329.080, 31.0],
+  ["M9", 323.080, 119.0], ["M9", 323.080, 122.0], ["M9", 323.080, 125.0], ["M9", 323.080, 128.0], ["M9", 323.080, 131.0],
+  ["M9", 329.080, 119.0], ["M9", 329.080, 122.0], ["M9", 329.080, 125.0], ["M9", 329.080, 128.0], ["M9", 329.080, 131.0],
+  ["M9", 323.080, 219.0], ["M9", 323.080, 222.0], ["M9", 323.080, 225.0], ["M9", 323.080, 228.0], ["M9", 323.080, 231.0],
+  ["M9", 329.080, 219.0], ["M9", 329.080, 222.0], ["M9", 329.080, 225.0], ["M9", 329.080, 228.0], ["M9", 329.080, 231.0],
 ]
 sources.VSS = [
-  ["M9", 27.68, 69.0], ["M9", 27.68, 75.0], ["M9", 27.68, 81.0], ["M9", 27.68, 169.0], ["M9", 27.68, 175.0], ["M9", 27.68, 181.0],
-  ["M9", 27.68, 269.0], ["M9", 27.68, 275.0], ["M9", 27.68, 281.0], ["M9", 70.88, 19.0], ["M9", 70.88, 25.0], ["M9", 70.88, 31.0],
-  ["M9", 70.88, 119.0], ["M9", 70.88, 125.0], ["M9", 70.88, 131.0], ["M9", 70.88, 219.0], ["M9", 70.88, 225.0], ["M9", 70.88, 231.0],
-  ["M9", 135.68, 69.0], ["M9", 135.68, 75.0], ["M9", 135.68, 81.0], ["M9", 135.68, 169.0], ["M9", 135.68, 175.0], ["M9", 135.68, 181.0],
-  ["M9", 135.68, 269.0], ["M9", 135.68, 275.0], ["M9", 135.68, 281.0], ["M9", 178.88, 19.0], ["M9", 178.88, 25.0], ["M9", 178.88, 31.0],
-  ["M9", 178.88, 119.0], ["M9", 178.88, 125.0], ["M9", 178.88, 131.0], ["M9", 178.88, 219.0], ["M9", 178.88, 225.0], ["M9", 178.88, 231.0],
-  ["M9", 222.08, 69.0], ["M9", 222.08, 75.0], ["M9", 222.08, 81.0], ["M9", 222.08, 169.0], ["M9", 222.08, 175.0], ["M9", 222.08, 181.0],
-  ["M9", 222.08, 269.0], ["M9", 222.08, 275.0], ["M9", 222.08, 281.0], ["M9", 265.28, 19.0], ["M9", 265.28, 25.0], ["M9", 265.28, 31.0],
-  ["M9", 265.28, 119.0], ["M9", 265.28, 125.0], ["M9", 265.28, 131.0], ["M9", 265.28, 219.0], ["M9", 265.28, 225.0], ["M9", 265.28, 231.0],
-  ["M9", 330.08, 69.0], ["M9", 330.08, 75.0], ["M9", 330.08, 81.0], ["M9", 330.08, 169.0], ["M9", 330.08, 175.0], ["M9", 330.08, 181.0],
-  ["M9", 330.08, 269.0], ["M9", 330.08, 275.0], ["M9", 330.08, 281.0],
+  ["M9", 20.080, 69.0], ["M9", 20.080, 72.0], ["M9", 20.080, 75.0], ["M9", 20.080, 78.0], ["M9", 20.080, 81.0],
+  ["M9", 26.080, 69.0], ["M9", 26.080, 72.0], ["M9", 26.080, 75.0], ["M9", 26.080, 78.0], ["M9", 26.080, 81.0],
+  ["M9", 20.080, 169.0], ["M9", 20.080, 172.0], ["M9", 20.080, 175.0], ["M9", 20.080, 178.0], ["M9", 20.080, 181.0],
+  ["M9", 26.080, 169.0], ["M9", 26.080, 172.0], ["M9", 26.080, 175.0], ["M9", 26.080, 178.0], ["M9", 26.080, 181.0],
+  ["M9", 20.080, 269.0], ["M9", 20.080, 272.0], ["M9", 20.080, 275.0], ["M9", 20.080, 278.0], ["M9", 20.080, 281.0],
+  ["M9", 26.080, 269.0], ["M9", 26.080, 272.0], ["M9", 26.080, 275.0], ["M9", 26.080, 278.0], ["M9", 26.080, 281.0],
+  ["M9", 68.080, 19.0], ["M9", 68.080, 22.0], ["M9", 68.080, 25.0], ["M9", 68.080, 28.0], ["M9", 68.080, 31.0],
+  ["M9", 74.080, 19.0], ["M9", 74.080, 22.0], ["M9", 74.080, 25.0], ["M9", 74.080, 28.0], ["M9", 74.080, 31.0],
+  ["M9", 80.080, 19.0], ["M9", 80.080, 22.0], ["M9", 80.080, 25.0], ["M9", 80.080, 28.0], ["M9", 80.080, 31.0],
+  ["M9", 68.080, 119.0], ["M9", 68.080, 122.0], ["M9", 68.080, 125.0], ["M9", 68.080, 128.0], ["M9", 68.080, 131.0],
+  ["M9", 74.080, 119.0], ["M9", 74.080, 122.0], ["M9", 74.080, 125.0], ["M9", 74.080, 128.0], ["M9", 74.080, 131.0],
+  ["M9", 80.080, 119.0], ["M9", 80.080, 122.0], ["M9", 80.080, 125.0], ["M9", 80.080, 128.0], ["M9", 80.080, 131.0],
+  ["M9", 68.080, 219.0], ["M9", 68.080, 222.0], ["M9", 68.080, 225.0], ["M9", 68.080, 228.0], ["M9", 68.080, 231.0],
+  ["M9", 74.080, 219.0], ["M9", 74.080, 222.0], ["M9", 74.080, 225.0], ["M9", 74.080, 228.0], ["M9", 74.080, 231.0],
+  ["M9", 80.080, 219.0], ["M9", 80.080, 222.0], ["M9", 80.080, 225.0], ["M9", 80.080, 228.0], ["M9", 80.080, 231.0],
+  ["M9", 122.080, 69.0], ["M9", 122.080, 72.0], ["M9", 122.080, 75.0], ["M9", 122.080, 78.0], ["M9", 122.080, 81.0],
+  ["M9", 128.080, 69.0], ["M9", 128.080, 72.0], ["M9", 128.080, 75.0], ["M9", 128.080, 78.0], ["M9", 128.080, 81.0],
+  ["M9", 122.080, 169.0], ["M9", 122.080, 172.0], ["M9", 122.080, 175.0], ["M9", 122.080, 178.0], ["M9", 122.080, 181.0],
+  ["M9", 128.080, 169.0], ["M9", 128.080, 172.0], ["M9", 128.080, 175.0], ["M9", 128.080, 178.0], ["M9", 128.080, 181.0],
+  ["M9", 122.080, 269.0], ["M9", 122.080, 272.0], ["M9", 122.080, 275.0], ["M9", 122.080, 278.0], ["M9", 122.080, 281.0],
+  ["M9", 128.080, 269.0], ["M9", 128.080, 272.0], ["M9", 128.080, 275.0], ["M9", 128.080, 278.0], ["M9", 128.080, 281.0],
+  ["M9", 170.080, 19.0], ["M9", 170.080, 22.0], ["M9", 170.080, 25.0], ["M9", 170.080, 28.0], ["M9", 170.080, 31.0],
+  ["M9", 176.080, 19.0], ["M9", 176.080, 22.0], ["M9", 176.080, 25.0], ["M9", 176.080, 28.0], ["M9", 176.080, 31.0],
+  ["M9", 170.080, 119.0], ["M9", 170.080, 122.0], ["M9", 170.080, 125.0], ["M9", 170.080, 128.0], ["M9", 170.080, 131.0],
+  ["M9", 176.080, 119.0], ["M9", 176.080, 122.0], ["M9", 176.080, 125.0], ["M9", 176.080, 128.0], ["M9", 176.080, 131.0],
+  ["M9", 170.080, 219.0], ["M9", 170.080, 222.0], ["M9", 170.080, 225.0], ["M9", 170.080, 228.0], ["M9", 170.080, 231.0],
+  ["M9", 176.080, 219.0], ["M9", 176.080, 222.0], ["M9", 176.080, 225.0], ["M9", 176.080, 228.0], ["M9", 176.080, 231.0],
+  ["M9", 218.080, 69.0], ["M9", 218.080, 72.0], ["M9", 218.080, 75.0], ["M9", 218.080, 78.0], ["M9", 218.080, 81.0],
+  ["M9", 224.080, 69.0], ["M9", 224.080, 72.0], ["M9", 224.080, 75.0], ["M9", 224.080, 78.0], ["M9", 224.080, 81.0],
+  ["M9", 230.080, 69.0], ["M9", 230.080, 72.0], ["M9", 230.080, 75.0], ["M9", 230.080, 78.0], ["M9", 230.080, 81.0],
+  ["M9", 218.080, 169.0], ["M9", 218.080, 172.0], ["M9", 218.080, 175.0], ["M9", 218.080, 178.0], ["M9", 218.080, 181.0],
+  ["M9", 224.080, 169.0], ["M9", 224.080, 172.0], ["M9", 224.080, 175.0], ["M9", 224.080, 178.0], ["M9", 224.080, 181.0],
+  ["M9", 230.080, 169.0], ["M9", 230.080, 172.0], ["M9", 230.080, 175.0], ["M9", 230.080, 178.0], ["M9", 230.080, 181.0],
+  ["M9", 218.080, 269.0], ["M9", 218.080, 272.0], ["M9", 218.080, 275.0], ["M9", 218.080, 278.0], ["M9", 218.080, 281.0],
+  ["M9", 224.080, 269.0], ["M9", 224.080, 272.0], ["M9", 224.080, 275.0], ["M9", 224.080, 278.0], ["M9", 224.080, 281.0],
+  ["M9", 230.080, 269.0], ["M9", 230.080, 272.0], ["M9", 230.080, 275.0], ["M9", 230.080, 278.0], ["M9", 230.080, 281.0],
+  ["M9", 272.080, 19.0], ["M9", 272.080, 22.0], ["M9", 272.080, 25.0], ["M9", 272.080, 28.0], ["M9", 272.080, 31.0],
+  ["M9", 278.080, 19.0], ["M9", 278.080, 22.0], ["M9", 278.080, 25.0], ["M9", 278.080, 28.0], ["M9", 278.080, 31.0],
+  ["M9", 272.080, 119.0], ["M9", 272.080, 122.0], ["M9", 272.080, 125.0], ["M9", 272.080, 128.0], ["M9", 272.080, 131.0],
+  ["M9", 278.080, 119.0], ["M9", 278.080, 122.0], ["M9", 278.080, 125.0], ["M9", 278.080, 128.0], ["M9", 278.080, 131.0],
+  ["M9", 272.080, 219.0], ["M9", 272.080, 222.0], ["M9", 272.080, 225.0], ["M9", 272.080, 228.0], ["M9", 272.080, 231.0],
+  ["M9", 278.080, 219.0], ["M9", 278.080, 222.0], ["M9", 278.080, 225.0], ["M9", 278.080, 228.0], ["M9", 278.080, 231.0],
+  ["M9", 320.080, 69.0], ["M9", 320.080, 72.0], ["M9", 320.080, 75.0], ["M9", 320.080, 78.0], ["M9", 320.080, 81.0],
+  ["M9", 326.080, 69.0], ["M9", 326.080, 72.0], ["M9", 326.080, 75.0], ["M9", 326.080, 78.0], ["M9", 326.080, 81.0],
+  ["M9", 320.080, 169.0], ["M9", 320.080, 172.0], ["M9", 320.080, 175.0], ["M9", 320.080, 178.0], ["M9", 320.080, 181.0],
+  ["M9", 326.080, 169.0], ["M9", 326.080, 172.0], ["M9", 326.080, 175.0], ["M9", 326.080, 178.0], ["M9", 326.080, 181.0],
+  ["M9", 320.080, 269.0], ["M9", 320.080, 272.0], ["M9", 320.080, 275.0], ["M9", 320.080, 278.0], ["M9", 320.080, 281.0],
+  ["M9", 326.080, 269.0], ["M9", 326.080, 272.0], ["M9", 326.080, 275.0], ["M9", 326.080, 278.0], ["M9", 326.080, 281.0],
 ]
+# end of bump sources
 
 # AHB-Lite releases hresetn synchronously to hclk, so it has the bus's budget.
 [[timing.port]]

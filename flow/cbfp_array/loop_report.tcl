@@ -1,8 +1,16 @@
 # Placed timing of the block-exponent loop and the port paths, stage by stage
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+if {[info exists ::env(LOOP_STAGE)] && $::env(LOOP_STAGE) eq "6_final"} {
+  load_design 6_final.odb 6_final.sdc
+  set ::clock_tree_built 1
+  read_sdc $::env(TIMING_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  load_design 3_place.odb 3_place.sdc
+  estimate_parasitics -placement
+}
 
 proc stage_report {name args} {
   puts "== $name"

@@ -14,9 +14,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps over everything, and the mesh
+#
+# No signal routes above M7, so M8 and M9 are packed as densely as the
+# deck allows (straps under 2 um, 1 um apart). At 1.6 um every 21.6 um the
+# mesh's spread from each bump gave 2.5% and 4.4% of drop (array-route-1).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 1.0
 
 # pdngen's default via arrays break the spacing rules above M6, hence the cut pitches.
 add_pdn_connect -grid top -layers {M1 M2}
