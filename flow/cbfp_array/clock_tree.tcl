@@ -236,6 +236,14 @@ foreach net [$block getNets] {
 }
 puts "Leaf clock buffers moved to their registers: $moved"
 
+# Clock buffers apart
+#
+# The latency-balancing chains put up to 20 BUFx12f side by side in one row
+# of a channel, where the M1 and M2 rails meet the grid only every 5.4 um:
+# 12 mV of VSS drop there on a routed estimate. A micron of padding
+# spreads them over the rails.
+set_placement_padding -masters BUFx12f_ASAP7_75t_L -left 10 -right 10
+
 global_connect
 detailed_placement
 check_placement -verbose
