@@ -133,11 +133,12 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # compute chains
 #
 # The chains carry no data in functional mode, so their ends keep a bound
-# there but leave the whole period to the wires across the die. A chain of
-# tiles runs from the west edge to row 0 of its column and back from row 3.
-set_input_delay {*}$compute -max 0 $compute_scan_in
+# there with a token 10 ps outside and the rest of the period for the wires
+# across the die. A chain of tiles runs from the west edge to row 0 of its
+# column and back from row 3.
+set_input_delay {*}$compute -max 10 $compute_scan_in
 set_input_delay {*}$compute -min 0 $compute_scan_in
-set_output_delay {*}$compute -max 0 $compute_scan_out
+set_output_delay {*}$compute -max 10 $compute_scan_out
 set_output_delay {*}$compute -min 0 $compute_scan_out
 
 # scan_en changes only between shift and capture. Functional mode holds it

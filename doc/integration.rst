@@ -69,7 +69,7 @@ Ports                                           Direction     Budget
 ``op_valid``, ``core_stall``                    in            arrive by 550 ps
 ``op_ready``                                    out           leave 550 ps before the edge
 AHB-Lite, ``scan_in[20]``, ``scan_out[20]``     both          1.0 ns
-``scan_in[19:0]``, ``scan_out[19:0]``           both          none outside (no data in functional mode)
+``scan_in[19:0]``, ``scan_out[19:0]``           both          10 ps outside (no data in functional mode)
 ==============================================  ============  =========================================
 
 Scan

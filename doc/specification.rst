@@ -386,6 +386,6 @@ chain mixes clocks. Scan shift runs at 200 MHz on both clocks.
 
 In shift mode every port has 2 ns of the 5 ns period outside the block. In
 functional mode the chains carry no data, so the compute chains' ends keep
-a bound but no outside budget: a chain of tiles runs from the west edge to
-row 0 of its column and back from row 3, and its wire takes most of a
-cycle. The fabric chain has the bus's 1 ns.
+a bound with a token 10 ps outside: a chain of tiles runs from the west
+edge to row 0 of its column and back from row 3, and its wire takes most
+of a cycle. The fabric chain has the bus's 1 ns.

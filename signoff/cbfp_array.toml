@@ -27,12 +27,12 @@ stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan, and the chains are stitched after placement"
 
 # The chains carry no data in functional mode, so the compute chains' ends
-# have the whole period there (the fabric chain has the bus's budget).
+# have a token 10 ps outside there (the fabric chain has the bus's budget).
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
 
 # Supply bumps on a 50 um grid, VDD and VSS alternating, each with a 16 um
 # pad that feeds the M9 straps of its net under it.
