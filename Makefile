@@ -268,7 +268,7 @@ array-skew: array-clock
 # Sign-off of both levels from a clean checkout, then the project's own
 # checks. Every step runs, and the last line counts them.
 
-.PHONY: array-signoff flat-timing ir-total signoff handoff
+.PHONY: array-signoff flat-timing ir-total final-targets signoff handoff
 
 # The top's levels check reads the tile's report, so tile-signoff runs first.
 array-signoff: array-gds
@@ -281,11 +281,20 @@ flat-timing:
 	scripts/flat_timing.sh SS $(call flat_inputs,SS)
 	scripts/flat_timing.sh FF $(call flat_inputs,FF)
 
+# Floorplan, utilization, SLVT share, outline, channel and scan targets of
+# both finished levels; both levels run, and a miss at either fails.
+final-targets:
+	status=0; \
+	$(tile_backend) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final CHECK_STAGE=6_final || status=1; \
+	$(array_backend) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final CHECK_STAGE=6_final || status=1; \
+	exit $$status
+
 # The tiles' own drop comes on top of the top's, against 2% a rail.
 ir-total:
 	$(PYTHON_EXE) scripts/ir_total.py build/signoff/cbfp_array/report.json build/signoff/cbfp_tile/report.json
 
-signoff_steps = tile-signoff array-signoff tile-scan-check array-scan-shift four-state flat-timing ir-total array-skew ci-flow
+signoff_steps = tile-signoff array-signoff tile-scan-check array-scan-shift four-state flat-timing ir-total array-skew \
+  final-targets ci-flow
 
 signoff:
 	@passed=0; failed=0; \

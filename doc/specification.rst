@@ -389,3 +389,13 @@ functional mode the chains carry no data, so the compute chains' ends keep
 a bound with a token 10 ps outside: a chain of tiles runs from the west
 edge to row 0 of its column and back from row 3, and its wire takes most
 of a cycle. The fabric chain has the bus's 1 ns.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen from commit d095810 on, and with it the
+tile's outline of 69.12 x 64.80 um and its pin order. The last change
+before the freeze took the R entry register off its clock gate, for the
+setup of stage R at the far tiles (see Clocks). Any later RTL change needs
+a reason from a report, a review finding or a failing test, and its own
+line in the run records.

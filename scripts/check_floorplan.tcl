@@ -1,6 +1,14 @@
-# Floorplan and scan targets of a placed level
+# Floorplan, threshold and scan targets of a placed or finished level
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage 3_place
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+set slvt_limit 28.0
+if {[info exists ::env(SLVT_LIMIT)]} {
+  set slvt_limit $::env(SLVT_LIMIT)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
 set block [ord::get_db_block]
 set design [$block getName]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,11 +35,13 @@ switch $design {
   cbfp_tile {
     set top_layer M6
     set utilization_target 57.0
+    set outline {69.12 64.80}
     set pin_layers {south M5 north M5 west {M4 M6}}
   }
   cbfp_array {
     set top_layer M7
     set utilization_target {}
+    set outline {}
     set pin_layers {south M5 west {M4 M6}}
   }
   default {
@@ -42,6 +52,8 @@ switch $design {
 # Utilization: cells, taps and macros over the core
 set area 0.0
 set registers {}
+set logic_cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER}} {
@@ -51,13 +63,34 @@ foreach inst [$block getInsts] {
   if {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
     lappend registers $inst
   }
+  if {[$master getType] eq "CORE"} {
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt_cells
+    }
+  }
 }
 set utilization [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]
-if {$utilization_target ne ""} {
+if {$utilization_target eq ""} {
+  puts [format "note: utilization %.1f%%" $utilization]
+} elseif {$stage eq "3_place"} {
   check [expr {abs($utilization - $utilization_target) <= 6}] \
     [format "utilization %.1f%% against %.0f%% (6 points allowed for placement repair)" $utilization $utilization_target]
 } else {
-  puts [format "note: utilization %.1f%%" $utilization]
+  check [expr {$utilization <= $utilization_target}] \
+    [format "utilization %.1f%% against %.0f%%" $utilization $utilization_target]
+}
+
+# Threshold share of the logic cells
+set slvt_share [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]
+check [expr {$logic_cells > 0 && $slvt_share <= $slvt_limit}] \
+  [format "SLVT share %.1f%% of %d logic cells, at most %.0f%%" $slvt_share $logic_cells $slvt_limit]
+
+# Outline, fixed at RTL freeze
+if {$outline ne ""} {
+  set size [list [um [$die dx]] [um [$die dy]]]
+  check [expr {abs([lindex $size 0] - [lindex $outline 0]) < 0.001 && abs([lindex $size 1] - [lindex $outline 1]) < 0.001}] \
+    [format "outline %.3f x %.3f um, fixed %.2f x %.2f um" {*}$size {*}$outline]
 }
 
 # Keep-outs: the core margin, and at the top the channels' soft blockages
@@ -74,16 +107,24 @@ if {$design eq "cbfp_array"} {
   set channels [llength [$block getBlockages]]
   check [expr {$channels >= 8}] "$channels keep-outs over the channels"
   set in_channels 0
+  set channel_registers {}
   foreach blockage [$block getBlockages] {
     set keep [$blockage getBBox]
     foreach inst $registers {
       set box [$inst getBBox]
       if {[$box xMin] >= [$keep xMin] && [$box xMax] <= [$keep xMax] && [$box yMin] >= [$keep yMin] && [$box yMax] <= [$keep yMax]} {
         incr in_channels
+        lappend channel_registers [$inst getName]
       }
     }
   }
-  check [expr {$in_channels == 0}] "$in_channels registers placed in the channels"
+  # The keep-outs are soft and bind global placement alone; later
+  # legalization may push a register into a channel's edge.
+  if {$stage eq "3_place"} {
+    check [expr {$in_channels == 0}] "$in_channels registers placed in the channels"
+  } else {
+    puts "note: $in_channels registers in the channels after placement: [lrange $channel_registers 0 4]"
+  }
 }
 
 # Tiles: R0, on a pitch with channels of at most 10 um
@@ -208,7 +249,7 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {$high == 0}] "$high signal pin shapes above $top_layer"
 
-# Scan: every register a scan flop with SE on scan_en, through buffers at most
+# Scan: every register a scan flop with SE on scan_en, through buffers or hold delay cells at most
 proc buffered_from {net source} {
   global buffered
   set start $net
@@ -223,7 +264,7 @@ proc buffered_from {net source} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       set net NULL
       break
     }
