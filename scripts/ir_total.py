@@ -14,6 +14,9 @@ def rail_drops(report_path):
     check = report["checks"]["ir"]
     drops = {}
     for item in check["items"]:
+        # sign-off's own bookkeeping of the pending list
+        if item["name"].startswith("pending/"):
+            continue
         match = re.fullmatch(r"drop/(\w+)", item["name"])
         if not match:
             raise SystemExit(f"{report_path}: unexpected ir item {item['name']}")
