@@ -331,7 +331,11 @@ read_spef $array_copy
 foreach tile $tiles {
   read_spef -path $tile $tile_copy
 }
-read_spef $stitched_file
+# Buffered feedthroughs leave no chain to stitch, and an empty SPEF is no
+# SPEF to the reader.
+if {$stitched_count > 0} {
+  read_spef $stitched_file
+}
 
 # annotation
 # A driver with no net or no load (a tree's dummy load, an unused input)
