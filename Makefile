@@ -249,9 +249,12 @@ array-gds: array-final
 array-loop-report: array-final
 	$(array_backend) run RUN_SCRIPT=flow/cbfp_array/loop_report.tcl RUN_LOG_NAME_STEM=loop_report_routed LOOP_STAGE=6_final
 
+array-routed-picture: array-gds
+	$(PYTHON_EXE) scripts/gds_image.py $(array_results)/6_final.gds build/cbfp_array/array_routed.png
+
 # cbfp_array checks: the scan chain description, a shift through every chain and the skew over both levels
 
-.PHONY: array-scan-chains array-scan-shift array-skew array-loop-report
+.PHONY: array-scan-chains array-scan-shift array-skew array-loop-report array-routed-picture
 
 array-scan-chains: array-scan
 	$(PYTHON_EXE) scripts/scan_chains_array.py $(tile_results)/cbfp_tile_scan_chains.txt \
@@ -277,9 +280,12 @@ array-signoff: array-gds
 flat_inputs = build/signoff/cbfp_tile/layout/final.v build/signoff/cbfp_tile/parasitics/$(1).spef \
   build/signoff/cbfp_array/layout/final.v build/signoff/cbfp_array/parasitics/$(1).spef
 
+# Both corners run, and a miss at either fails.
 flat-timing:
-	scripts/flat_timing.sh SS $(call flat_inputs,SS)
-	scripts/flat_timing.sh FF $(call flat_inputs,FF)
+	status=0; \
+	scripts/flat_timing.sh SS $(call flat_inputs,SS) || status=1; \
+	scripts/flat_timing.sh FF $(call flat_inputs,FF) || status=1; \
+	exit $$status
 
 # Floorplan, utilization, SLVT share, outline, channel and scan targets of
 # both finished levels; both levels run, and a miss at either fails.
