@@ -38,7 +38,10 @@ from 0 to 31, the operand A bit, the operand B bit and the result bit. The
 narrow fields (``op_code``, ``op_acc``, both exponents, ``res_valid`` and
 ``res_exp``) sit at the west end of the south edge. Everything else enters
 on the west edge. The block routes M1 to M7. M8 and M9 carry its supply
-mesh, which the core's grid joins at the bump positions.
+mesh, straps of 1.92 um every 6 um per net, which the core's grid joins at
+the bump positions: a 50 um grid from (25, 25) um in the block's
+coordinates, VDD where the column and row indices add to an even number
+and VSS elsewhere, each with a 16 um pad.
 
 Clocks and resets
 -----------------

@@ -323,7 +323,9 @@ edge. The AHB-Lite port, the clocks, the resets, ``op_valid``,
 ``op_ready``, ``core_stall`` and scan enter on the west edge.
 
 The channels carry the broadcast control east along the rows, the lane
-counts back west, and the clock. A row channel of 8.64 um has 180 tracks
+counts back west, and the clock. Their keep-outs are soft, so registers
+that global placement still leaves in a channel are moved to the strip or
+the control column before the tree is built. A row channel of 8.64 um has 180 tracks
 on M4 and 135 on M6, against about 60 nets per row (the shared broadcast
 of 26 bits and each tile's count and saturation flags).
 
@@ -371,6 +373,11 @@ spread from each bump gave 2.48% (VDD) and 4.40% (VSS) in
 ``array-route-1``. ``scripts/bump_sources.tcl`` writes the feed points
 under each pad into the top's sign-off file, and ``make ir-total`` adds the
 tile's own drop to the top's for the 2% per rail.
+
+The rows of the top's channels stop 1.35 um from the tiles, while its
+straps stop at the tiles' 1 um halo. With both at 1 um the outermost rail
+of each channel had no via to the M5 straps, and the clock buffers on it
+drew 2.83% of VSS drop in ``array-route-2``.
 
 Scan
 ----

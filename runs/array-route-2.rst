@@ -53,3 +53,123 @@ coverage and mutants). Setup at the clock-tree stage went from -55.9 to
 +0.5 ps and the hold buffers from 1,969 to 338. The padding of a micron
 around each BUFx12f came after trial d and changed the clock-tree stage's
 setup to +0.1 ps and its hold buffers to 325.
+
+The run
+-------
+
+``make signoff`` in a clean clone at commit f052e2b. Two fixes to the
+project's own scripts were merged into the clone before their steps ran:
+77aeb06 (``scripts/ir_total.py`` stopped at sign-off's pending-list items)
+and 1711f8a (flat timing read an empty SPEF once the tile's feedthroughs
+were buffered). The fast corner of flat timing ran by hand, since the
+step's recipe then stopped after the slow one (af87790 runs both). The
+top's stages ran
+in a second ``make array-gds`` beside it, and the sign-off steps took the
+stages from the same build folder, each stage under a lock. Four threads a
+flow run.
+
+===============  ==========  ========  ========  ========  =====  ===========  =======
+Stage            WNS         TNS       Hold      Overflow  DRC    Cell area    Time
+===============  ==========  ========  ========  ========  =====  ===========  =======
+clock tree       +0.1 ps     0         +10.0 ps                   325 hold bufs  8 min
+global route     -50.7 ps    -94 ps    +10.0 ps  0                2,073 um2    8 min
+detailed route                                             0                   95 min
+final (flow)     -21.2 ps    -43 ps    +2.8 ps             0      1,797 um2    8 min
+===============  ==========  ========  ========  ========  =====  ===========  =======
+
+The detailed route took 95 minutes against 64 for ``array-route-1``, with
+2,058 markers after the first pass and 180 after the second.
+
+Sign-off
+--------
+
+The tile's whole run gave ``SIGNOFF PASS cbfp_tile: 27 passed`` on the
+rebuilt tile. The top's whole run ends::
+
+    SIGNOFF FAIL cbfp_array (not signed off): 23 passed; failed: macros, ir, lvs, clocks; open: slack, electrical, record
+
+``macros``, ``lvs`` and ``ir`` failed partly on rows of ``signoff/pending``
+that nothing fails under any more: the macro LEF now matches, the LVS
+shorts through the tile's feedthroughs are gone with the buffered
+feedthroughs, and VDD drop passes. DRC passed in 2,506 s, and ``levels``
+passed on the tile's PASS. What still misses::
+
+    slack        fail setup/func/SS: -0.021176 ns, exponent/entry_shift[1]$_DFFE_PP_/QN to g_column[3].g_row[1].tile/ctl_shift[1]; 4 of 6044 endpoints miss
+    electrical   fail slew/func/SS: 133 pins over; worst ahb/request_address[0]$_DFFE_PP_/SE 0.5603 ns (at most 0.32)
+    clocks       fail slew/func/TT: 184.92 ps (at most 60), result/g_column[1].column_saturated[1]$_DFF_P_/CLK; 2 of 2242 pins over
+    clocks       fail port_skew/func/SS/clk: 0.065992 ns (at most 0.05085), result/g_column[1].column_saturated[3]$_DFF_P_/CLK at 0.528, mean 0.462
+    ir           fail drop/VSS: 2.8343 % (at most 1.5), 19.8 mV at delaybuf_16_clk (64.422, 87.48)
+    record       runs/signoff.csv has no row for cbfp_array
+
+===================  ==================  ==================
+Figure               array-route-1       array-route-2
+===================  ==================  ==================
+setup at SS          -24.5 ps, 3 ends    -21.2 ps, 4 ends
+hold at FF           met                 +4.6 ps
+slew over 320 ps     421 pins, 2.84 ns   133 pins, 560 ps
+clock slew at TT     118 pins, 223.5 ps  2 pins, 184.9 ps
+VDD drop             2.48%               0.89%
+VSS drop             4.40%               2.83%
+LVS shorts           1,924               0
+power                n/a                 132.5 mW
+===================  ==================  ==================
+
+Causes, each read from the layout:
+
+- Stage R: the last net of the broadcast, one BUFx16f over about 48 fF to
+  three tiles of column 3, reaches ``ctl_shift[1]`` of tile (3, 1) with
+  356 ps of slew and 119 ps of wire delay. Flat timing sees the same path
+  at -102.7 ps, since the tile's view takes its setup at a sharper input
+  slew than that. A buffer beside each far tile's ``ctl_`` pins is the
+  next step.
+- Scan enable: 106 SE pins of the AHB and counter flops hang on one BUFx5
+  (``place4402``) of the ``scan_en`` tree, which the flow's repair left as
+  it was. The cause is not yet found.
+- Clock slew and port skew: global placement left five result registers
+  (``column_saturated``) in a column channel beside the tiles' ``lane_sat``
+  pins, far from the leaf buffer that the tree moved among their column's
+  flops. ``flow/cbfp_array/place.tcl`` now moves registers out of the
+  channels.
+- VSS drop: the outermost VSS rail of each channel's rows has no via stack
+  to the M5 straps, which pdngen stops at the tiles' 1 um halo. At y = 87.48
+  in the channel above row 0 the rail had none between x = 40 and 95 um,
+  where every other rail has 30, and the latency-balancing clock buffers
+  there draw from it. Rows now stop 1.35 um from the tiles.
+
+The project's own checks
+------------------------
+
+All on this build, by ``make signoff``'s steps or the same targets run
+beside it:
+
+=====================  ======  ===========================================================
+Check                  Result  Figure
+=====================  ======  ===========================================================
+tile scan shift        pass    four chains of 555 or 556 flops
+top scan shift         pass    21 chains through the top and 16 tiles, 37,794 flops
+four-state reset       pass    no control output unknown after either reset
+flat timing, SS        fail    setup -102.7 ps top to tile (stage R), tile to top +69.9 ps,
+                               tile to tile +166.2 ps
+flat timing, FF        fail    hold -9.3 ps at the top's operand inputs; across the tile
+                               edges top to tile +35.4 ps, tile to top +0.9 ps, tile to
+                               tile +36.7 ps
+skew over all flops    fail    115.8 ps at SS (limit 100): top 412.1 to 528.0 ps, tiles
+                               426.0 to 472.1 ps; 92.0 ps at FF
+IR drop, both levels   fail    VDD 0.89% + 0.35% = 1.24%; VSS 2.83% + 0.33% = 3.16% (2%)
+final targets          fail    tile utilization 65.7% (57%); SLVT 0.5% tile, 1.4% top;
+                               outline, channels, pins and scan enable pass
+=====================  ======  ===========================================================
+
+At FF the top's operand port paths read -9.3 ps flat against +4.6 ps for
+the top alone: their budgets count from the mean clock arrival, which
+flat timing takes over the flops of both levels. The slack across the
+tile edges (review finding R11) is +0.9 ps at worst, tile (3, 0) into Q.
+
+The skew is set by the same five result registers in a channel (the
+latest, 528.0 ps) and the gated branches whose leaf buffers moved among
+their flops; ``array-route-1`` had 81.0 ps.
+
+Routed loop stages (``make array-loop-report``, the flow's extraction, SS):
+X1 +75.6 ps, X2 +169.1 ps, R -18.3 ps, operand +431.5 ps, drain +202.5 ps,
+``op_valid`` +107.5 ps, ``op_ready`` +200.1 ps, ``core_stall`` +225.2 ps.
+Review findings R8 to R10 hold except R, whose fix is above.

@@ -36,8 +36,11 @@ export PIN_ORDER = $(PROJECT_DIR)/pins/cbfp_array.pins
 export PDN_TCL = $(PROJECT_DIR)/flow/cbfp_array/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Rows stop 1.35 um above and below the tiles, while the grid's straps stop
+# at 1 um: with both at 1 um the outermost rail of each channel had no via
+# to the M5 straps, which gave 2.83% of VSS drop in array-route-2.
 export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+export MACRO_ROWS_HALO_Y = 1.35
 
 # placement
 #

@@ -8,44 +8,63 @@ back to the register file rounded and saturated. It is built on ASAP7 at
 983.04 MHz as one tile, `cbfp_tile`, placed 16 times in a 4x4 array under
 the top level `cbfp_array`.
 
-![Placed cbfp_array](runs/cbfp_array_placed.png)
+![Routed cbfp_array](runs/cbfp_array_routed.png)
 
-The placed top: 16 tiles in a 4x4 array, the control column west of it and
-the port and result registers in the south strip (run `array-place-1`).
+The routed top, M2 to M6 over the cells: 16 tiles in a 4x4 array, the
+control column west of it and the port and result registers in the south
+strip (run `array-route-2`). The routed tile is in
+`runs/cbfp_tile_routed.png`.
 
 ## Status
 
-The tile is signed off: its whole `signoff run` gave SIGNOFF PASS (run
-`tile-route-2`), with utilization (65.7% against 57%) the one target it
-still misses. The block is not signed off. The top has been routed to GDS and through a
-whole `signoff run`, against views of the tile from before its route, and
-misses slew, one setup path, clock slew, IR drop and LVS. Every miss stands
-in `signoff/pending` with its figure and cause. Figures below come from the
-runs named in `runs/runs.rst`. The top's routed run (`array-route-1`) used
-the files of commit bc21907, before hresetn was timed as a bus input. The
-tile's figures come from `tile-route-2`, made from the tile flow as
-committed here.
+The tile is signed off. A clean checkout's `make signoff` (commit f052e2b,
+with the script fixes of 77aeb06 and 1711f8a taken in before the IR and
+flat-timing steps ran) rebuilt it from synthesis to the same LEF, Liberty, netlist and DEF as
+`tile-route-2`, and its whole `signoff run` gave SIGNOFF PASS. The block is
+not signed off: the same `make signoff` took the top to GDS on the routed
+tile's views (run `array-route-2`), and its whole `signoff run` gave
+SIGNOFF FAIL with 23 checks passed, DRC, LVS, the tile's level and the goals
+among them. The top's misses are one setup path of stage R, the slew on one
+scan-enable net, clock slew and port skew at two result registers left in a
+channel, VSS drop, and its record. Every miss stands in `signoff/pending`
+with its figure and cause, and `runs/array-route-2.rst` gives the run. Flow
+changes after f052e2b (rows 1.35 um from the tiles for the VSS vias, and
+result registers moved out of the channels) have not yet been through a
+routed run. The RTL is frozen from commit d095810 on.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps | tile +19.2 ps; top -24.5 ps (3 endpoints, stage R) | tile-route-2, array-route-1 | tile met, top open |
-| hold at FF | 0 ps | tile +10.7 ps; top met in its sign-off run | tile-route-2, array-route-1 | met per level |
-| flat timing across the tiles | 0 ps | setup -143.7 ps, hold +4.0 ps on global-route estimates | `scripts/flat_timing.sh` | open |
-| skew over all flops of both levels | 100 ps | 81.0 ps at SS, 49.0 ps at FF | array-route-1, `scripts/array_skew.tcl` | met |
+| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps | tile +19.2 ps; top -21.2 ps (4 endpoints, stage R) | tile-route-2, array-route-2 | tile met, top open |
+| hold at FF | 0 ps | tile +10.7 ps; top +4.6 ps | tile-route-2, array-route-2 | met |
+| flat timing across the tiles | 0 ps | setup -102.7 ps (stage R into tile (3,1)); hold +0.9 ps across the tile edges, -9.3 ps at the top's operand inputs | array-route-2, `make flat-timing` | open |
+| skew over all flops of both levels | 100 ps | 115.8 ps at SS, 92.0 ps at FF | array-route-2, `make array-skew` | open |
 | throughput | 1 operation per cycle | 1.0 | bench `test=workload` | met |
 | drain latency | 12 cycles | 12 at worst, 7 without a hazard | bench, all runs | met |
 | results bit-exact against the model | every bit | ten bench runs pass, RTL and gates | bench, gatesim | met |
-| SLVT share | 28% | tile 0.5% (tile-route-1), top 1.4% of logic cells in the final netlists | tile-route-1, array-route-1 | met |
-| tile utilization | 57% | 57.8% placed, 65.7% routed | tile-place-1, tile-route-2 | open |
-| tile outline | 1.05:1 | 69.12 x 64.80 um (1.067:1) | tile-place-1 | met |
-| channels | 10 um | 9.94 and 8.64 um | array-place-1 | met |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.35%; top 2.48% VDD, 4.40% VSS | tile-route-2, array-route-1 | tile met, top open |
-| DRC, LVS | clean | tile clean; top DRC clean, 1,924 LVS shorts through the then unbuffered tile feedthroughs | tile-route-2, array-route-1 | tile met, top open |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches of the tile; mutants pass at both levels | `make function`, tile-route-2 | met |
+| SLVT share | 28% | tile 0.5%, top 1.4% | tile-route-2, array-route-2, `make final-targets` | met |
+| tile utilization | 57% | 57.8% placed, 65.7% routed; 62.2% at the clock tree with chains by clock branch (trial) | tile-route-2, tile-scan-order-trial | open |
+| tile outline | 1.05:1 | 69.12 x 64.80 um (1.067:1), fixed at RTL freeze | tile-route-2 | met |
+| channels | 10 um | 9.94 and 8.64 um | array-route-2 | met |
+| static IR drop | 0.5% tile, 1.5% top, 2% both | tile 0.35% VDD, 0.33% VSS; top 0.89% VDD, 2.83% VSS; both 1.24% VDD, 3.16% VSS | tile-route-2, array-route-2, `make ir-total` | VDD met, VSS open |
+| DRC, LVS | clean | clean at both levels | tile-route-2, array-route-2 | met |
+| slew, clock slew, port skew | 320 ps, 60 ps, 5% | tile met; top 560 ps on one scan_en net, 184.9 ps on 2 clock pins, 66.0 ps port skew | array-route-2 | top open |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches of the tile; mutants pass at both levels | `make function`, array-route-2 | met |
+| power | reported | tile 7.80 mW, top 132.5 mW with its 16 tiles | tile-route-2, array-route-2 | reported |
 
-The project's own checks: `scripts/four_state.sh` passes; the scan shift
-through every chain passes at both levels; `scripts/check_floorplan.tcl`
-passes on the placed tile; flat timing fails as above.
+`make signoff` in the clean checkout ended with 5 steps passed and 5
+failed. Passed: the tile's sign-off, the scan shift through the tile's 4
+chains and through the top's 21 chains (37,794 flops), the four-state reset
+simulation, and the placed tile's flow and floorplan checks. Failed: the
+top's sign-off, flat timing, the IR drop of both levels, the skew over all
+flops, and the final-stage targets (tile utilization alone). Flat timing at
+FF ran beside it, since the step's recipe then stopped after the slow
+corner. `runs/array-route-2.rst` has each figure.
+
+Open work, in order: a buffer beside each far tile's stage-R pins, by ECO
+on the routed top; the `scan_en` net that the flow left unbuffered; a
+routed run with the flow changes above (VSS vias, registers out of the
+channels); the tile's chains ordered by clock branch
+(`runs/tile-scan-order-trial.rst`); then `signoff run --record` for the top.
 
 ## Building and testing
 
@@ -64,7 +83,8 @@ It takes about 20 minutes. Other targets:
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make array-place` | a level through placement |
 | `make early` | `signoff run --early` at both levels |
-| `make signoff` | both levels to GDS, `signoff run` at each, then the project's own checks (hours) |
+| `make signoff` | both levels to GDS, `signoff run` at each, then the project's own checks (about four hours from a clean checkout) |
+| `make ir-total`, `make final-targets`, `make flat-timing`, `make array-skew` | the project's own sign-off checks, one at a time |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and scan chains of both levels |
 
 Every stage of the flow keeps its database under `build/` and is redone
