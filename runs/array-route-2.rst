@@ -123,8 +123,11 @@ Causes, each read from the layout:
   slew than that. A buffer beside each far tile's ``ctl_`` pins is the
   next step.
 - Scan enable: 106 SE pins of the AHB and counter flops hang on one BUFx5
-  (``place4402``) of the ``scan_en`` tree, which the flow's repair left as
-  it was. The cause is not yet found.
+  (``place4402``) of the ``scan_en`` tree. Up to the clock tree the same
+  branch had 31 loads on a BUFx3; timing repair at global route removed
+  buffers on the ``scan_en`` tree for setup, after ``repair_design`` had
+  run, and nothing sized the merged net again. ``SKIP_BUFFER_REMOVAL = 1``
+  for the top's repair is the fix.
 - Clock slew and port skew: global placement left five result registers
   (``column_saturated``) in a column channel beside the tiles' ``lane_sat``
   pins, far from the leaf buffer that the tree moved among their column's

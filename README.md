@@ -61,7 +61,7 @@ FF ran beside it, since the step's recipe then stopped after the slow
 corner. `runs/array-route-2.rst` has each figure.
 
 Open work, in order: a buffer beside each far tile's stage-R pins, by ECO
-on the routed top; the `scan_en` net that the flow left unbuffered; a
+on the routed top; no buffer removal in the top's timing repair, which merged a `scan_en` branch; a
 routed run with the flow changes above (VSS vias, registers out of the
 channels); the tile's chains ordered by clock branch
 (`runs/tile-scan-order-trial.rst`); then `signoff run --record` for the top.
