@@ -16,9 +16,11 @@ tile-route-2       cbfp_tile   sign-off     +19.2       0          +10.7     0  
 array-route-1      cbfp_array  GDS          -16.4       -23.4      -0.69     0         0      2,083 um2 cells
 array-route-2      cbfp_tile   sign-off     +19.2       0          +10.7     0         0      identical to tile-route-2
 array-route-2      cbfp_array  sign-off     -21.2       -43.0      +4.6      0         0      1,797 um2 cells
+array-route-3      cbfp_array  GDS          -14.4       -24.3      -20.7 SS  0         0      rows off the halo
 =================  ==========  ===========  ==========  =========  ========  ========  =====  =================
 
 "id." marks hold with ideal clocks. Records: ``trial-synthesis.rst``,
 ``placement.rst``, ``placed-loop-paths.rst``, ``trial-tile-route.rst``, ``tile-route-1.rst``, ``tile-route-2.rst``, ``array-route-1.rst``, ``array-route-2.rst`` (both levels from a clean
 checkout by ``make signoff``, with the trials at the clock tree and global
-route before it), ``tile-scan-order-trial.rst``, ``mutants.rst``.
+route before it), ``array-route-3.rst``, ``tile-scan-order-trial.rst``,
+``mutants.rst``.

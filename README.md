@@ -27,17 +27,25 @@ SIGNOFF FAIL with 23 checks passed, DRC, LVS, the tile's level and the goals
 among them. The top's misses are one setup path of stage R, the slew on one
 scan-enable net, clock slew and port skew at two result registers left in a
 channel, VSS drop, and its record. Every miss stands in `signoff/pending`
-with its figure and cause, and `runs/array-route-2.rst` gives the run. Flow
-changes after f052e2b (rows 1.35 um from the tiles for the VSS vias, and
-result registers moved out of the channels) have not yet been through a
-routed run. The RTL is frozen from commit d095810 on.
+with its figure and cause, and `runs/array-route-2.rst` gives the run.
+
+A later routed run of the top in the working build (`array-route-3`, the
+flow of commit 8f03114) took rows 1.35 um from the tiles, which gives each
+channel's outermost rail its vias, and moved registers out of the channels.
+Judged by `signoff run --only slack,clocks,electrical,ir`, it passes clock
+slew (58.7 ps), port skew (49.0 ps) and both rails' drop (0.89% VDD, 0.85%
+VSS; 1.24% and 1.17% with the tile's share), and misses setup by 14.4 ps
+(stage X1), hold by 20.7 ps at SS on one scan input, and slew on 33 pins.
+`signoff/pending` lists the misses of this flow. `runs/array-route-3.rst`
+gives the run, which is not a whole sign-off run. The RTL is frozen from
+commit d095810 on.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps | tile +19.2 ps; top -21.2 ps (4 endpoints, stage R) | tile-route-2, array-route-2 | tile met, top open |
-| hold at FF | 0 ps | tile +10.7 ps; top +4.6 ps | tile-route-2, array-route-2 | met |
+| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps | tile +19.2 ps; top -21.2 ps (4 endpoints, stage R; array-route-2), -14.4 ps (3 endpoints, stage X1; array-route-3) | tile-route-2, array-route-2 and -3 | tile met, top open |
+| hold | 0 ps | tile +10.7 ps at FF; top +4.6 ps at FF (array-route-2), -20.7 ps at SS on one scan input (array-route-3) | tile-route-2, array-route-2 and -3 | tile met, top open |
 | flat timing across the tiles | 0 ps | setup -102.7 ps (stage R into tile (3,1)); hold +0.9 ps across the tile edges, -9.3 ps at the top's operand inputs | array-route-2, `make flat-timing` | open |
-| skew over all flops of both levels | 100 ps | 115.8 ps at SS, 92.0 ps at FF | array-route-2, `make array-skew` | open |
+| skew over all flops of both levels | 100 ps | 114.6 ps at SS, 92.0 ps at FF (array-route-2); 105.9 and 74.1 ps (array-route-3) | `make array-skew` | open |
 | throughput | 1 operation per cycle | 1.0 | bench `test=workload` | met |
 | drain latency | 12 cycles | 12 at worst, 7 without a hazard | bench, all runs | met |
 | results bit-exact against the model | every bit | ten bench runs pass, RTL and gates | bench, gatesim | met |
@@ -45,9 +53,9 @@ routed run. The RTL is frozen from commit d095810 on.
 | tile utilization | 57% | 57.8% placed, 65.7% routed; 62.2% at the clock tree with chains by clock branch (trial) | tile-route-2, tile-scan-order-trial | open |
 | tile outline | 1.05:1 | 69.12 x 64.80 um (1.067:1), fixed at RTL freeze | tile-route-2 | met |
 | channels | 10 um | 9.94 and 8.64 um | array-route-2 | met |
-| static IR drop | 0.5% tile, 1.5% top, 2% both | tile 0.35% VDD, 0.33% VSS; top 0.89% VDD, 2.83% VSS; both 1.24% VDD, 3.16% VSS | tile-route-2, array-route-2, `make ir-total` | VDD met, VSS open |
+| static IR drop | 0.5% tile, 1.5% top, 2% both | tile 0.35% VDD, 0.33% VSS; top 0.89% VDD, 2.83% VSS (array-route-2), 0.89% and 0.85% (array-route-3); both 1.24% and 1.17% | tile-route-2, array-route-2 and -3, `make ir-total` | met in array-route-3 |
 | DRC, LVS | clean | clean at both levels | tile-route-2, array-route-2 | met |
-| slew, clock slew, port skew | 320 ps, 60 ps, 5% | tile met; top 560 ps on one scan_en net, 184.9 ps on 2 clock pins, 66.0 ps port skew | array-route-2 | top open |
+| slew, clock slew, port skew | 320 ps, 60 ps, 5% | tile met; top 560 ps on 133 pins, 184.9 ps clock slew, 66.0 ps port skew (array-route-2); 502 ps on 33 pins, 58.7 ps, 49.0 ps (array-route-3) | array-route-2 and -3 | clock slew and port skew met, slew open |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches of the tile; mutants pass at both levels | `make function`, array-route-2 | met |
 | power | reported | tile 7.80 mW, top 132.5 mW with its 16 tiles | tile-route-2, array-route-2 | reported |
 
@@ -60,11 +68,12 @@ flops, and the final-stage targets (tile utilization alone). Flat timing at
 FF ran beside it, since the step's recipe then stopped after the slow
 corner. `runs/array-route-2.rst` has each figure.
 
-Open work, in order: a buffer beside each far tile's stage-R pins, by ECO
-on the routed top; no buffer removal in the top's timing repair, which merged a `scan_en` branch; a
-routed run with the flow changes above (VSS vias, registers out of the
-channels); the tile's chains ordered by clock branch
-(`runs/tile-scan-order-trial.rst`); then `signoff run --record` for the top.
+Open work, in order: no buffer removal in the top's timing repair, which
+merged a `scan_en` branch; hold repair of the top at the slow corner too;
+the stage-X1 and stage-R paths (a buffer beside each far tile's `ctl_`
+pins); the tile's chains ordered by clock branch
+(`runs/tile-scan-order-trial.rst`); then a whole `make signoff` and
+`signoff run --record` for the top.
 
 ## Building and testing
 
