@@ -42,3 +42,12 @@ An ECO that put a BUFx4 beside each stage-R tile pin slower than 150 ps
 (65 pins) was tried on ``array-route-2``'s database and stopped: the
 incremental detailed route worked through the whole die again and had 300
 markers after 70 minutes.
+
+Flat timing of the 16 tiles and this top (``scripts/flat_timing.sh``, the
+tile's sign-off parasitics and the top's own extraction from the flow,
+since the ``--only`` run wrote no netlist): setup at SS -72.2 ps top to
+tile (stage R, ``entry_shift[0]`` into tile (2, 3)), -24.6 ps tile to top
+(stage X1), +131.1 ps tile to tile; hold at FF +4.2 ps, +11.4 ps top to
+tile, +35.5 ps tile to top. The skew over all 37,743 ``clk`` flops reads
+96.1 ps at SS and 71.0 ps at FF there, against 105.9 and 74.1 ps from
+``make array-skew``, which takes the tiles' flops from their views.

@@ -44,7 +44,7 @@ commit d095810 on.
 |---|---|---|---|---|
 | compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps | tile +19.2 ps; top -21.2 ps (4 endpoints, stage R; array-route-2), -14.4 ps (3 endpoints, stage X1; array-route-3) | tile-route-2, array-route-2 and -3 | tile met, top open |
 | hold | 0 ps | tile +10.7 ps at FF; top +4.6 ps at FF (array-route-2), -20.7 ps at SS on one scan input (array-route-3) | tile-route-2, array-route-2 and -3 | tile met, top open |
-| flat timing across the tiles | 0 ps | setup -102.7 ps (stage R into tile (3,1)); hold +0.9 ps across the tile edges, -9.3 ps at the top's operand inputs | array-route-2, `make flat-timing` | open |
+| flat timing across the tiles | 0 ps | setup -102.7 ps (stage R into tile (3,1)), hold -9.3 ps at the top's operand inputs, +0.9 ps across the tile edges (array-route-2); setup -72.2 ps, hold +4.2 ps (array-route-3) | `make flat-timing`, `scripts/flat_timing.sh` | setup open |
 | skew over all flops of both levels | 100 ps | 114.6 ps at SS, 92.0 ps at FF (array-route-2); 105.9 and 74.1 ps (array-route-3) | `make array-skew` | open |
 | throughput | 1 operation per cycle | 1.0 | bench `test=workload` | met |
 | drain latency | 12 cycles | 12 at worst, 7 without a hazard | bench, all runs | met |
