@@ -48,15 +48,22 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # input transition and loads
 #
-# Every input but the clock is closed at a 120 ps transition, and the
-# tile's views carry it as each input's max_transition, so the array holds
-# every tile pin to it and the view and flat timing take the tile's input
-# paths at about the same slew. A driving cell would instead be counted into
-# every arc of the view by write_timing_model. At 60 ps, 1,304 tile pins of
-# the placed array were over the limit, most of them operand feedthroughs
-# between rows at 100 to 120 ps.
+# Setup: every input but the clock is closed at a 120 ps transition, and
+# the tile's views carry it as each input's max_transition, so the array
+# holds every tile pin to it and the view and flat timing take the tile's
+# input paths at about the same slew. A driving cell would instead be
+# counted into every arc of the view by write_timing_model. At 60 ps, 1,304
+# tile pins of the placed array were over the limit, most of them operand
+# feedthroughs between rows at 100 to 120 ps.
+#
+# Hold: the inputs are closed at a 5 ps edge with no driver delay, which is
+# earlier than any repeater of the array delivers. Sign-off drives each
+# input by a BUFx4 (about 7 ps), and tile-route-3, closed for hold at
+# 120 ps as well, missed hold there by 4.3 ps on eight input paths.
 set ::input_transition_budget 120
-set_input_transition $::input_transition_budget [all_inputs -no_clocks]
+set ::input_transition_sharp 5
+set_input_transition -max $::input_transition_budget [all_inputs -no_clocks]
+set_input_transition -min $::input_transition_sharp [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
 # port budgets
