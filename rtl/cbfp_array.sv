@@ -122,8 +122,10 @@ module cbfp_array #(
   // tile pipeline copy
   logic                  entry_empty;
   logic [5:0]            entry_exp;
-  logic signed [6:0]     entry_shift;
   logic [3:0]            entry_result_exp;
+  logic [3:0]            column_empty;
+  logic [3:0][6:0]       column_shift;
+  logic [3:0][3:0]       column_result_exp;
   logic                  m1_valid;
   logic [INDEX_BITS-1:0] m1_acc;
   logic                  m2_valid;
@@ -172,25 +174,27 @@ module cbfp_array #(
   cbfp_exponent #(
     .ACCUMULATORS (ACCUMULATORS)
   ) exponent (
-    .clk              (clk),
-    .reset_n          (compute_reset_n),
-    .scan_en          (scan_en),
-    .advance          (advance),
-    .lane_count       (lane_count),
-    .m1_valid         (m1_valid),
-    .m1_acc           (m1_acc),
-    .m2_valid         (m2_valid),
-    .m2_drain         (m2_drain),
-    .m2_acc           (m2_acc),
-    .l_valid          (l_valid),
-    .l_acc            (l_acc),
-    .l_frame          (l_frame),
-    .clear_done       (clear_done),
-    .x1_valid         (x1_valid),
-    .entry_empty      (entry_empty),
-    .entry_exp        (entry_exp),
-    .entry_shift      (entry_shift),
-    .entry_result_exp (entry_result_exp)
+    .clk               (clk),
+    .reset_n           (compute_reset_n),
+    .scan_en           (scan_en),
+    .advance           (advance),
+    .lane_count        (lane_count),
+    .m1_valid          (m1_valid),
+    .m1_acc            (m1_acc),
+    .m2_valid          (m2_valid),
+    .m2_drain          (m2_drain),
+    .m2_acc            (m2_acc),
+    .l_valid           (l_valid),
+    .l_acc             (l_acc),
+    .l_frame           (l_frame),
+    .clear_done        (clear_done),
+    .x1_valid          (x1_valid),
+    .entry_empty       (entry_empty),
+    .entry_exp         (entry_exp),
+    .entry_result_exp  (entry_result_exp),
+    .column_empty      (column_empty),
+    .column_shift      (column_shift),
+    .column_result_exp (column_result_exp)
   );
 
   // tile array
@@ -240,9 +244,9 @@ module cbfp_array #(
         .ctl_acc        (issue_acc),
         .ctl_exp        (issue_exp),
         .ctl_stall      (stall_first),
-        .ctl_empty      (entry_empty),
-        .ctl_shift      (entry_shift),
-        .ctl_result_exp (entry_result_exp),
+        .ctl_empty      (column_empty[column]),
+        .ctl_shift      (column_shift[column]),
+        .ctl_result_exp (column_result_exp[column]),
         .lane_count     (lane_count[6*LANE +: 6]),
         .lane_sat       (lane_saturated[2*LANE +: 2]),
         .south_a        (south_a),

@@ -1,8 +1,9 @@
 // Block-exponent file and the two top stages of the exponent loop. X1
 // registers the smallest redundant sign count of each row, and X2 takes the
 // smallest of the rows and writes E_k (held as E_k + 7) and s_k for the
-// update that left L. The entry register drives the tiles' stage R from the
-// file, with the entry that X2 writes at the same edge bypassed in.
+// update that left L. The entry register reads the file for the tracking
+// pipeline, with the entry that X2 writes at the same edge bypassed in, and
+// one copy of its tile fields for each column drives that column's stage R.
 
 module cbfp_exponent #(
   parameter  int ACCUMULATORS = 16,
@@ -28,8 +29,12 @@ module cbfp_exponent #(
   output logic                  x1_valid,
   output logic                  entry_empty,
   output logic [5:0]            entry_exp,
-  output logic signed [6:0]     entry_shift,
-  output logic [3:0]            entry_result_exp
+  output logic [3:0]            entry_result_exp,
+
+  // stage R inputs of the tiles, one copy for each column
+  output logic [3:0]            column_empty,
+  output logic [3:0][6:0]       column_shift,
+  output logic [3:0][3:0]       column_result_exp
 );
 
   // biased codes of E_k = -7, 8 and 31
@@ -184,24 +189,58 @@ module cbfp_exponent #(
   end
 
   // entry register for stage R
-  logic       bypass;
-  logic [5:0] read_exp;
-  logic [3:0] read_result_exp;
+  logic              bypass;
+  logic [5:0]        read_exp;
+  logic [3:0]        read_result_exp;
+  logic              load_entry;
+  logic              next_empty;
+  logic signed [6:0] next_shift;
+  logic [3:0]        next_result_exp;
 
   assign bypass = x1_valid && x1_acc == m1_acc;
   assign read_exp = file_exp[m1_acc];
   assign read_result_exp = read_exp > EXP_RESULT_HIGH ? 4'd15 : read_exp[3:0];
 
-  // An enable rather than a clock gate: the entry register feeds every
-  // tile's stage R late in its cycle, and behind a gate it was clocked up to
-  // 140 ps after the top's other registers.
+  assign load_entry = advance && m1_valid;
+  assign next_empty = empty[m1_acc];
+  assign next_shift = bypass ? new_shift : file_shift[m1_acc];
+  assign next_result_exp = next_empty ? 4'd0 : bypass ? new_result_exp : read_result_exp;
+
+  // Enables rather than clock gates: the tiles take the entry late in their
+  // cycle, and behind a gate it was clocked up to 140 ps after the top's
+  // other registers.
   always_ff @(posedge clk) begin
-    if (advance && m1_valid) begin
-      entry_empty <= empty[m1_acc];
+    if (load_entry) begin
+      entry_empty <= next_empty;
       entry_exp <= bypass ? new_exp : read_exp;
-      entry_shift <= bypass ? new_shift : file_shift[m1_acc];
-      entry_result_exp <= empty[m1_acc] ? 4'd0 : bypass ? new_result_exp : read_result_exp;
+      entry_result_exp <= next_result_exp;
     end
+  end
+
+  // Column copies
+  //
+  // One register for all 16 tiles took 682 ps to reach the far tile's
+  // ctl_shift in array-route-4, against the 300 ps budget of the tiles'
+  // control inputs. Each column's copy takes the same value at the same
+  // edge and drives the four tiles of its column only. The keep attribute
+  // stops synthesis from merging the copies into one register.
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    logic              copy_empty;
+    logic signed [6:0] copy_shift;
+    logic [3:0]        copy_result_exp;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (load_entry) begin
+        copy_empty <= next_empty;
+        copy_shift <= next_shift;
+        copy_result_exp <= next_result_exp;
+      end
+    end
+
+    assign column_empty[column] = copy_empty;
+    assign column_shift[column] = copy_shift;
+    assign column_result_exp[column] = copy_result_exp;
   end
 
 endmodule
