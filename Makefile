@@ -94,7 +94,7 @@ array-floorplan: array-synth pins
 
 array-place: array-floorplan
 	$(stage) $(array_results)/3_place.odb $(array_results)/2_floorplan.odb $(array_settings) flow/cbfp_array/place.tcl \
-	  $(tile_views) -- \
+	  flow/cbfp_array/global_place.tcl flow/cbfp_array/detail_place.tcl $(tile_views) -- \
 	  $(array) do-place
 
 array-report: array-place

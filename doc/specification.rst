@@ -219,7 +219,8 @@ registered at ``c+4``, the row minima at ``c+5`` and ``E_k`` and ``s_k``
 at ``c+6``. The next operation on ``k`` can be in R logic in ``c+6``,
 because the top drives, from a register loaded at edge ``c+6``, the entry
 of the accumulator that is in R in that cycle, with the entry that X2 is
-writing bypassed in. This gives the reuse rule.
+writing bypassed in. Each column of tiles takes that entry from a copy of
+the register of its own (see Floorplan). This gives the reuse rule.
 
 Hazard rule
 ~~~~~~~~~~~
@@ -268,7 +269,7 @@ Stage    From                                           To                      
 L        copy of the sums in the tile                   ``lane_count`` register          850 ps
 X1       ``lane_count`` of the farthest tile in a row   row-minimum register             850 ps
 X2       row-minimum registers                          exponent file and R entry        850 ps
-R        R entry register at the top (``ctl_shift``)    tile's R register                850 ps
+R        column copy of the R entry (``ctl_shift``)     tile's R register                850 ps
 drain    tile's S register, row 3                       Q register in the south strip    850 ps
 operand  P register in the south strip                  T1 register, row 3               850 ps
 =======  =============================================  ===============================  ======
@@ -329,9 +330,13 @@ buffer in the channel for each of 768 nets a row could bring down.
 The budget is a limit, so it holds setup at its slowest edge only. Sign-off
 drives every tile input with a BUFx4 as the array's repeaters do, which
 brings an edge of about 7 ps, and the tile must close hold at that edge.
-``tile-route-3`` closed hold at 120 ps too and misses it by 4.3 ps at FF on
-eight input paths, so the next tile build sets the transition for
-``-max`` only.
+``tile-route-3`` closed hold at 120 ps too and missed it by 4.3 ps at FF on
+eight input paths. The tile's SDC therefore sets the 120 ps for ``-max``
+only, and a 5 ps edge for ``-min``, with no driver delay, which is earlier
+than any repeater of the array delivers. The top's repair aims 20% under
+every slew limit (``SLEW_MARGIN``), so about 96 ps at the tiles' inputs: in
+``array-route-4`` repair aimed at the limit itself, and extraction left
+some 30 tile inputs over it, at up to 167.5 ps.
 
 The south edge of a tile carries 384 pins in four slots of 96, and the
 north edge 288 in three. Within a slot the pins run bit by bit, operand A,
@@ -363,7 +368,22 @@ edge. The AHB-Lite port, the clocks, the resets, ``op_valid``,
 The channels carry the broadcast control east along the rows, the lane
 counts back west, and the clock. Their keep-outs are soft, so registers
 that global placement still leaves in a channel are moved to the strip or
-the control column before the tree is built. A row channel of 9.72 um has
+the control column before the tree is built.
+
+The R entry's tile fields (``ctl_empty``, ``ctl_shift`` and
+``ctl_result_exp``) come from four copies of the entry register, one for
+each column, which the flow places in the channel west of its column, level
+with the middle of that column's ``ctl_shift`` pins, ahead of global
+placement. From there the farthest pin is about 117 um away. One register
+in the control column for all 16 tiles took 682 ps from its clock to tile
+(3, 3) in ``array-route-4``, against the 300 ps that the tiles' ``ctl_``
+inputs allow, and missed setup by 106.2 ps. The copies move the long wire
+to the entry's input side, stage X2, where the flow's repair closes it (in
+``array-copy-trial``, from -107.7 ps at the start of repair at global
+route to met). Left to global placement, the copies of that trial spread
+from the control column to the south strip. Each column's copies get a
+leaf of their own off the tile tree's buffer for their column (see
+Clocks). A row channel of 9.72 um has
 202 tracks on M4 and 151 on M6, against about 60 nets per row (the shared broadcast
 of 26 bits and each tile's count and saturation flags).
 
@@ -392,13 +412,24 @@ is more than 9 ps early, an HB4xp67 of about 90 ps where it is more than
 100 ps early and a BUFx12f of about 20 ps otherwise, so no branch gets a
 long chain.
 
-Two branches are set apart from the target on purpose, because the loop's
-two top-level stages cross the whole array. The R entry register's flops
-get a leaf of their own and are clocked 40 ps early, since stage R
-launches from them to the farthest tile, and the X1 gate is clocked 30 ps
-late, since X1 captures the lane counts of the farthest tile in each row.
-X2, between the two, had over 150 ps of slack in ``array-route-2``, and the
-100 ps window still holds both.
+One branch is set apart from the target on purpose: the X1 gate is clocked
+30 ps late, since X1 captures the lane counts of the farthest tile in each
+row. Until ``array-route-4`` the R entry register was also clocked 40 ps
+early on a leaf of its own, for stage R to the farthest tile; its column
+copies (see Floorplan) sit by their tiles, each column's on a leaf off
+the tile tree's buffer in its channel, balanced to the target like any
+branch.
+
+The tree builder can hang a few registers far from the rest of their
+branch, which then arrive late or early: the result column's saturation
+flags in the control column, 70 um from their leaf. Registers more than
+12 ps either side of their branch's mean get a copy of their gate beside
+them, with the same clock, enable and test enable, and a leaf below it,
+balanced like any branch. A leaf on the gate's own net made the ICGx1
+drive the long wire, and a feed buffer at the gate left such registers a
+stage late (``array-copy-trial``). In ``array-route-4`` only
+late registers (25 ps) were taken, and column 0's flags stood 22 ps early
+at the tree and 55 ps once routed, over the 50.85 ps of port skew.
 
 At the top, a gate can sit far from its flops (the result register's
 gates were up to 130 um away), and the tree builder then placed the whole
@@ -407,11 +438,11 @@ tree below it beside the gate, so each leaf buffer drove a long wire:
 Each leaf buffer of the top's tree that stands more than 10 um from the
 middle of its flops is therefore moved there after the tree is built.
 
-The R entry register (``entry_shift``, ``entry_result_exp`` and the rest)
-is loaded by an enable on the free clock rather than behind a gate. It
-feeds every tile's stage R late in the cycle, and behind its gate it was
-clocked up to 140 ps after the top's other registers, which cost the far
-tile (3, 3) 24.5 ps of setup at SS in ``array-route-1``.
+The R entry register and its column copies are loaded by an enable on the
+free clock rather than behind a gate. The copies feed their tiles' stage R
+late in the cycle, and behind its gate the single register of
+``array-route-1`` was clocked up to 140 ps after the top's other registers,
+which cost the far tile (3, 3) 24.5 ps of setup at SS.
 
 Power
 -----
@@ -483,3 +514,10 @@ before the freeze took the R entry register off its clock gate, for the
 setup of stage R at the far tiles (see Clocks). Any later RTL change needs
 a reason from a report, a review finding or a failing test, and its own
 line in the run records.
+
+One change followed, for a failing path: stage R missed setup by
+106.2 ps at SS in ``array-route-4`` (``entry_shift[0]`` to tile (3, 3)
+``ctl_shift[0]``, 27 endpoints), so the entry register's tile fields got a
+copy for each column (``rtl/cbfp_exponent.sv``, ``g_column``). The copies
+load the same value at the same edge as the register did, so no cycle of
+the design moves, and ``make function`` passed on the change.

@@ -21,6 +21,7 @@ tile-outline-trial  cbfp_tile   global rte.  +24.9       0          +15.0     0 
 array-clock-trial   cbfp_array  global rte.  +0.2        0          +10.1     0         n/a    old tile, new tree
 tile-route-3        cbfp_tile   sign-off     +17.7       0          -4.3      0         0      2,603 um2, 57.0%
 array-route-4       cbfp_array  sign-off     -106.2      -840.9     +0.1      0         0      347.3 x 317.5 um
+array-copy-trial    cbfp_array  global rte.  +20.1       0          +15.1     0         n/a    column copies, old tile
 ==================  ==========  ===========  ==========  =========  ========  ========  =====  =================
 
 "id." marks hold with ideal clocks. Records: ``trial-synthesis.rst``,
@@ -28,4 +29,5 @@ array-route-4       cbfp_array  sign-off     -106.2      -840.9     +0.1      0 
 checkout by ``make signoff``, with the trials at the clock tree and global
 route before it), ``array-route-3.rst``, ``tile-scan-order-trial.rst``,
 ``tile-outline-trial.rst``, ``array-clock-trial.rst``, ``tile-route-3.rst``,
+``array-copy-trial.rst``,
 ``array-route-4.rst``, ``mutants.rst``.

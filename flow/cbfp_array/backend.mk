@@ -20,3 +20,10 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # route and merged branches such as scan_en's (31 loads became 106), which
 # left 33 pins over the slew limit in array-route-3.
 export SKIP_BUFFER_REMOVAL = 1
+
+# Repair after the tree and at global route aims 20 ps over every setup
+# check. In array-route-4 the flow's last report read -111 ps where
+# sign-off read -106.2 ps at stage R on another path, and a trial with the
+# column copies ended global route at +0.2 ps on ctl_valid into tile
+# (3, 3), with no room for extraction.
+export SETUP_SLACK_MARGIN = 20

@@ -81,10 +81,19 @@ foreach inst [$block getInsts] {
 #
 # The tree builder would put the tiles on one tree with the clock gates and
 # balance it coarsely, so the tiles leave the clock net until their own tree
-# is built below.
+# is built below. So do the R entry register's column copies, which stand
+# in the column channels (flow/cbfp_array/global_place.tcl): on the free
+# tree of a trial they spread the free registers from 431 to 495 ps.
 foreach column [dict keys $tiles] {
   foreach row [dict keys [dict get $tiles $column]] {
     [[dict get $tiles $column $row] findITerm clk] disconnect
+  }
+}
+set copies {}
+foreach inst [$block getInsts] {
+  if {[regexp {^exponent/g_column\\?\[(\d)\\?\]\.copy_} [$inst getName] -> column]} {
+    [$inst findITerm CLK] disconnect
+    dict lappend copies $column $inst
   }
 }
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
@@ -158,7 +167,27 @@ foreach pair {0 1} {
         [[dict get $tiles $column $row] findITerm clk] connect $leaf_net
       }
     }
+    set column_nets($column) $column_net
   }
+}
+
+# R entry copies
+#
+# Each column's copies get a leaf of their own beside them, on the net of
+# the tile tree's buffer for that column, which stands in the same channel
+# at about the same height. The leaf is a branch of its own, brought to the
+# target below with delay stages ahead of it.
+dict for {column flops} $copies {
+  set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+  set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+  set name entry_copy_leaf_$column
+  set leaf_net [clock_buffer $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}] $column_nets($column)]
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $leaf_net
+  }
+  set ::branch_roots($name) $name
+  puts "R entry copies of column $column: [llength $flops] flops on a leaf of their own"
 }
 
 # Tile insertion delay
@@ -330,10 +359,11 @@ puts "Delay buffers of the tree builder removed: $removed"
 # Every branch is brought to one target arrival at the slow corner: the
 # tiles' registers, the free registers, and each gated branch. The target is
 # the later of the tiles' mean and the latest gated branch as the tree
-# builder left them, since a branch can only be delayed here. Each round adds one stage ahead of each branch's
-# root that is more than half a buffer early: an HB4xp67 where the branch is
-# more than 100 ps early, a BUFx12f otherwise. X1 captures the lane counts of
-# the far tiles, so its gate is brought 30 ps later than the rest.
+# builder left them, since a branch can only be delayed here. Each round
+# adds one stage ahead of each branch's root that is more than half a buffer
+# early: an HB4xp67 where the branch is more than 100 ps early, a BUFx12f
+# otherwise. X1 captures the lane counts of the far tiles, so its gate is
+# brought 30 ps later than the rest.
 set insertion [view_insertion [lindex $::env(SLOW_LIB_FILES) end]]
 set free_root [[lindex [[$block findNet clk_regs] getITerms] 0] getInst]
 foreach iterm [[$block findNet clk_regs] getITerms] {
@@ -342,41 +372,15 @@ foreach iterm [[$block findNet clk_regs] getITerms] {
   }
 }
 
+# Until array-route-4 one R entry register fed all 16 tiles and was clocked
+# 40 ps early; its column copies now sit by their tiles on leaves of their
+# own, balanced to the target like the rest.
 proc branch_offset {branch} {
   if {[string match *x1_gate* $branch]} {
     return 30.0
   }
-  if {$branch eq "entry"} {
-    return -40.0
-  }
   return 0.0
 }
-
-# Entry register branch
-#
-# The R entry register launches stage R to every tile late in the cycle, so
-# its flops get a leaf of their own beside them, on the free tree's input,
-# and are brought 40 ps earlier than the rest. X2 ends there with over
-# 150 ps to spare.
-set xs {}
-set ys {}
-set entry_flops {}
-foreach inst [$block getInsts] {
-  if {[string match exponent/entry_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-    lappend entry_flops $inst
-    lappend xs [lindex [$inst getLocation] 0]
-    lappend ys [lindex [$inst getLocation] 1]
-  }
-}
-set entry_net [clock_buffer entry_clock_leaf [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}] \
-  [[$free_root findITerm A] getNet]]
-foreach flop $entry_flops {
-  [$flop findITerm CLK] disconnect
-  [$flop findITerm CLK] connect $entry_net
-}
-set entry_root [$block findInst entry_clock_leaf]
-set ::branch_roots(entry_clock_leaf) entry
-puts "Entry register branch: [llength $entry_flops] flops"
 
 proc stage_name {branch round} {
   return [string map {/ _ . _ [ _ ] _ \\ {}} $branch]_delay_$round
@@ -385,34 +389,54 @@ proc stage_name {branch round} {
 # Far registers
 #
 # The tree builder can hang registers far from the rest of their branch on
-# one leaf, and its wire repair then leaves them late: the result column's
-# saturation flags sit in the control column, 70 um from their leaf and up
-# to 70 ps after their branch in a trial. Registers more than 25 ps after
-# their branch's mean get a leaf of their own beside them, on the branch's
-# root net, which is then balanced like any branch.
+# one leaf, and its wire repair then leaves them late or early: the result
+# column's saturation flags sit in the control column, 70 um from their
+# leaf and up to 70 ps after their branch in a trial. In array-route-4 a
+# threshold of 25 ps after the mean let them stand 22 ps early on this
+# estimate, which routing made 55 ps and the port skew limit (50.85 ps)
+# failed. Registers more than 12 ps either side of their branch's mean get
+# a copy of their gate beside them, with the same clock, enable and test
+# enable, and a leaf below it, which is then balanced like any branch. In
+# trials, a leaf on the gate's own net had the ICGx1 drive the long wire,
+# and the gate's other 103 registers came 140 ps late; a feed buffer at the
+# gate ahead of the leaf left two registers 66 ps late, one stage more than
+# their branch.
+set far_limit 12.0
 set arrivals [clock_arrivals $insertion]
 set far [dict create]
 dict for {inst record} $::registers {
   lassign $record branch arrival
-  if {$branch in {free entry} || ![string match */gate $branch]} {
+  if {$branch eq "free" || ![string match */gate $branch]} {
     continue
   }
-  if {$arrival > [mean [dict get $arrivals $branch]] + 25} {
-    dict lappend far $branch $inst
+  set offset [expr {$arrival - [mean [dict get $arrivals $branch]]}]
+  if {$offset > $far_limit} {
+    dict lappend far [list $branch late] $inst
+  } elseif {$offset < -$far_limit} {
+    dict lappend far [list $branch early] $inst
   }
 }
-dict for {branch flops} $far {
+dict for {key flops} $far {
+  lassign $key branch side
   set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
   set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
-  set root_net [[[$block findInst $branch] findITerm GCLK] getNet]
-  set name [stage_name $branch far]_leaf
-  set leaf_net [clock_buffer $name [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}] $root_net]
+  set gate [$block findInst $branch]
+  set name [stage_name $branch $side]_far_gate
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  $copy setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+  $copy setPlacementStatus PLACED
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set gated_net [odb::dbNet_create $block ${name}_clock]
+  $gated_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $gated_net
+  set leaf_net [clock_buffer ${name}_leaf [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}] $gated_net]
   foreach flop $flops {
     [$flop findITerm CLK] disconnect
     [$flop findITerm CLK] connect $leaf_net
   }
-  set ::branch_roots($name) $name
-  puts "Far registers of $branch: [llength $flops] on a leaf of their own"
+  puts "Far registers of $branch, $side: [llength $flops] behind a copy of the gate"
 }
 
 set step 18.0
@@ -427,7 +451,8 @@ for {set round 0} {$round < 16} {incr round} {
     set target [dict get $means tiles]
     dict for {branch value} $means {
       puts [format "Branch %s: %d registers, mean %.1f ps" $branch [llength [dict get $arrivals $branch]] $value]
-      if {$branch ni {free tiles entry} && [branch_offset $branch] == 0 && ![string match *_far_leaf $branch]} {
+      if {$branch ni {free tiles} && [branch_offset $branch] == 0
+          && ![string match *_far_gate $branch] && ![string match entry_copy_leaf_* $branch]} {
         set target [expr {max($target, $value)}]
       }
     }
@@ -447,9 +472,6 @@ for {set round 0} {$round < 16} {incr round} {
       }
       free {
         set free_root [delay_stage $free_root free_clock_delay_$round $master]
-      }
-      entry {
-        set entry_root [delay_stage $entry_root entry_clock_delay_$round $master]
       }
       default {
         delay_stage [$block findInst $branch] [stage_name $branch $round] $master

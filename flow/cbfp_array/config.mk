@@ -49,7 +49,15 @@ export MACRO_ROWS_HALO_Y = 1.35
 # placement's time, so it is off at this level.
 export PLACE_DENSITY = 0.6
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/cbfp_array/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/cbfp_array/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/cbfp_array/place.tcl
+
+# Repair of slew and capacitance aims 20% under each limit. In array-route-4
+# repair at global route left 21 pins over on its estimate, and extraction
+# put 35 over at SS, some 30 of them tile inputs at up to 167.5 ps against
+# the tiles' 120 ps.
+export SLEW_MARGIN = 20
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -6,7 +6,9 @@
 # result registers in the column channels beside the tiles' lane_sat pins,
 # far from their clock buffers: 185 ps of clock slew and 66 ps of port skew
 # in array-route-2. A register in a column channel goes to the strip below
-# it, one in a row channel to the control column beside it.
+# it, one in a row channel to the control column beside it. The R entry
+# register's copies stand in the column channels on purpose
+# (flow/cbfp_array/global_place.tcl) and stay.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set array_bottom {}
@@ -21,7 +23,8 @@ set array_bottom [tcl::mathfunc::min {*}$array_bottom]
 set array_left [tcl::mathfunc::min {*}$array_left]
 set moved 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+      || [regexp {^exponent/g_column\\?\[\d\\?\]\.copy_} [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
