@@ -208,7 +208,7 @@ array_tile_views = $(if $(wildcard $(tile_results)/6_final.gds),$(tile_results),
 array_views = $(addprefix $(array_tile_views)/,cbfp_tile_slow.lib cbfp_tile_fast.lib cbfp_tile_typical.lib) \
   $(tile_results)/cbfp_tile.lef
 
-.PHONY: array-tile-views array-scan array-clock array-grt array-route array-final array-gds
+.PHONY: array-tile-views array-scan array-clock array-grt array-route array-final array-eco array-gds
 
 array-tile-views:
 	mkdir -p $(tile_tree_views)
@@ -243,16 +243,32 @@ array-final: array-route
 	  $(array_views) -- \
 	  $(array_backend) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-array-gds: array-final
-	$(stage) $(array_results)/6_final.gds $(array_results)/6_final.odb $(tile_results)/6_final.gds -- \
-	  $(array_backend) do-gds
+# ECO on the routed top
+#
+# flow/cbfp_array/eco.tcl repairs slew, setup and hold on the routed
+# database and routes again only the nets that it changed. It writes
+# 6_1_fill.odb to a flow variant of its own, eco, whose final report and GDS
+# the flow then makes; GDS, sign-off, checks and views take the top from
+# there. With nothing to repair, the database goes on as it was.
+array_eco = $(array_backend) FLOW_VARIANT=eco
+array_final = build/cbfp_array/results/asap7/cbfp_array/eco
+
+array-eco: array-final
+	$(stage) $(array_final)/6_1_fill.odb $(array_results)/6_final.odb $(array_results)/6_final.sdc \
+	  $(array_results)/6_final.spef $(array_backend_settings) flow/cbfp_array/eco.tcl $(array_views) -- \
+	  $(call array_step,eco,6_eco) ECO_RESULTS=$(abspath $(array_final))
+
+array-gds: array-eco
+	$(stage) $(array_final)/6_final.gds $(array_final)/6_1_fill.odb $(array_final)/6_1_fill.sdc \
+	  $(array_backend_settings) flow/cbfp_array/final.tcl $(array_views) $(tile_results)/6_final.gds -- \
+	  $(array_eco) do-6_report do-gds
 
 # routed timing of the loop stages (review findings R8 to R10)
-array-loop-report: array-final
-	$(array_backend) run RUN_SCRIPT=flow/cbfp_array/loop_report.tcl RUN_LOG_NAME_STEM=loop_report_routed LOOP_STAGE=6_final
+array-loop-report: array-gds
+	$(array_eco) run RUN_SCRIPT=flow/cbfp_array/loop_report.tcl RUN_LOG_NAME_STEM=loop_report_routed LOOP_STAGE=6_final
 
 array-routed-picture: array-gds
-	$(PYTHON_EXE) scripts/gds_image.py $(array_results)/6_final.gds build/cbfp_array/array_routed.png
+	$(PYTHON_EXE) scripts/gds_image.py $(array_final)/6_final.gds build/cbfp_array/array_routed.png
 
 # cbfp_array checks: the scan chain description, a shift through every chain and the skew over both levels
 
@@ -262,8 +278,8 @@ array-scan-chains: array-scan
 	$(PYTHON_EXE) scripts/scan_chains_array.py $(tile_results)/cbfp_tile_scan_chains.txt \
 	  $(array_results)/cbfp_array_own_chains.txt > $(array_results)/cbfp_array_scan_chains.txt
 
-array-scan-shift: array-final array-scan-chains
-	scripts/scan_shift.sh $(array_results)/6_final.v $(array_results)/cbfp_array_scan_chains.txt \
+array-scan-shift: array-gds array-scan-chains
+	scripts/scan_shift.sh $(array_final)/6_final.v $(array_results)/cbfp_array_scan_chains.txt \
 	  build/cbfp_array/scan_shift $(tile_results)/6_final.v
 
 # Skew over the flops of both levels, on sign-off's extraction of the routed top
@@ -274,7 +290,7 @@ array-skew:
 	  test -f $(signoff_parasitics)/$$corner.spef || { echo "ARRAY SKEW FAIL: no $(signoff_parasitics)/$$corner.spef"; exit 1; }; \
 	done
 	$(array_backend) run RUN_SCRIPT=scripts/array_skew.tcl RUN_LOG_NAME_STEM=array_skew SKEW_LIMIT=100 \
-	  DATABASE=$(abspath $(array_results)/6_final.odb) \
+	  DATABASE=$(abspath $(array_final)/6_final.odb) \
 	  SPEF_FILES="slow $(abspath $(signoff_parasitics)/SS.spef) fast $(abspath $(signoff_parasitics)/FF.spef)"
 
 # Sign-off of both levels from a clean checkout, then the project's own
@@ -301,7 +317,7 @@ flat-timing:
 final-targets:
 	status=0; \
 	$(tile_backend) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final CHECK_STAGE=6_final || status=1; \
-	$(array_backend) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final CHECK_STAGE=6_final || status=1; \
+	$(array_eco) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final CHECK_STAGE=6_final || status=1; \
 	exit $$status
 
 # The tiles' own drop comes on top of the top's, against 2% a rail.
@@ -332,7 +348,7 @@ handoff_folder = build/handoff
 handoff_reports = $(handoff_folder)/reports
 handoff_run = run HANDOFF_DIR=$(abspath $(handoff_folder)) RUN_SCRIPT=flow/handoff/$(1).tcl RUN_LOG_NAME_STEM=handoff_$(2)
 tile_handoff = $(tile_backend) $(call handoff_run,$(1),$(2))
-array_handoff = $(array) DESIGN_CONFIG=flow/cbfp_array/backend.mk TILE_VIEWS=$(abspath $(handoff_folder)) \
+array_handoff = $(array) DESIGN_CONFIG=flow/cbfp_array/backend.mk FLOW_VARIANT=eco TILE_VIEWS=$(abspath $(handoff_folder)) \
   $(call handoff_run,$(1),$(2))
 handoff_libraries = $(wordlist 2,1000,$(shell $(tile) print-$(1)_NLDM_LIB_FILES))
 
@@ -358,7 +374,7 @@ handoff: $(HANDOFF_BUILD)
 	  $(call array_handoff,constraints,$$mode) CORNERS="slow fast" SIGNOFF_MODE=$$mode \
 	    HANDOFF_REPORT=$(abspath $(handoff_reports))/cbfp_array_$$mode.txt || exit 1; \
 	done
-	cp $(array_results)/6_final.gds $(handoff_folder)/cbfp_array.gds
+	cp $(array_final)/6_final.gds $(handoff_folder)/cbfp_array.gds
 	$(PYTHON_EXE) scripts/scan_chains_array.py $(tile_results)/cbfp_tile_scan_chains.txt \
 	  $(array_results)/cbfp_array_own_chains.txt > $(handoff_reports)/cbfp_array_chains.txt
 	$(PYTHON_EXE) flow/handoff/scan_chains.py cbfp_array $(handoff_reports)/cbfp_array_chains.txt \

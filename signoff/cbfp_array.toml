@@ -3,8 +3,8 @@ design = "designs/cbfp_array.json"
 
 [files]
 synth = "build/cbfp_array/results/asap7/cbfp_array/base/1_2_yosys.v"
-odb = "build/cbfp_array/results/asap7/cbfp_array/base/6_final.odb"
-gds = "build/cbfp_array/results/asap7/cbfp_array/base/6_final.gds"
+odb = "build/cbfp_array/results/asap7/cbfp_array/eco/6_final.odb"
+gds = "build/cbfp_array/results/asap7/cbfp_array/eco/6_final.gds"
 
 [[macro]]
 name = "cbfp_tile"

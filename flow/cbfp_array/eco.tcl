@@ -1,7 +1,21 @@
 # cbfp_array ECO on the routed top: slew, setup and hold repair, routed again only where it changed
+#
+# Reads the flow's 6_final.odb and writes 6_1_fill.odb and 6_1_fill.sdc to
+# ECO_RESULTS, a flow variant of its own, whose final report and GDS the
+# flow then makes as for any routed database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+
+# Sign-off's functional mode
+#
+# The flow leaves scan_en free, so that shift paths get hold repair, and
+# then times the tiles' scan_en pins at the functional period, which
+# sign-off never does (both of its modes hold scan_en). Repair here works
+# on what sign-off times in its main mode.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -320,6 +334,25 @@ set stream [open $::env(REPORTS_DIR)/eco_nets.rpt a]
 puts $stream [join $covering \n]
 close $stream
 
+set eco_results $::env(ECO_RESULTS)
+file mkdir $eco_results
+# The flow's own constraints go on unchanged, without this session's mode.
+proc write_eco_database {} {
+  orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
+  foreach name {6_1_fill.sdc 6_final.sdc} {
+    file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_RESULTS)/$name
+  }
+}
+
+# With nothing changed, the routed database goes on as it was.
+if {[dict size $changed_cells] == 0} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "ECO: no cell changed, the routed database is kept"
+  write_eco_database
+  return
+}
+
 # Routing
 route_nets [concat $touched $covering]
 set markers [detailed_route_num_drvs]
@@ -331,9 +364,10 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 # Extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
+set eco_spef $eco_results/eco.spef
+write_spef $eco_spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+  read_spef -corner $corner $eco_spef
 }
 report_worst_slack -max -digits 2
 report_check_types -max_slew -max_capacitance -violators
@@ -353,7 +387,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+  read_spef -corner $corner $eco_spef
 }
 set wires {}
 foreach net [$block getNets] {
@@ -383,7 +417,7 @@ if {[llength $unrouted] > 0} {
   error "ECO: [llength $unrouted] nets without wiring: [lrange $unrouted 0 9]"
 }
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+  read_spef -corner $corner $eco_spef
 }
 
 foreach corner $::env(CORNERS) {
@@ -393,10 +427,7 @@ report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_check_types -max_slew -max_capacitance -violators
 
-orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_eco.sdc
-write_verilog $::env(RESULTS_DIR)/6_eco.v -remove_cells [find_physical_only_masters]
-
 if {$markers > 0} {
   error "ECO: $markers routing markers remain, see $::env(REPORTS_DIR)/eco_drc.rpt"
 }
+write_eco_database
