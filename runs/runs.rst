@@ -22,6 +22,7 @@ array-clock-trial   cbfp_array  global rte.  +0.2        0          +10.1     0 
 tile-route-3        cbfp_tile   sign-off     +17.7       0          -4.3      0         0      2,603 um2, 57.0%
 array-route-4       cbfp_array  sign-off     -106.2      -840.9     +0.1      0         0      347.3 x 317.5 um
 array-copy-trial    cbfp_array  global rte.  +20.1       0          +15.1     0         n/a    column copies, old tile
+tile-route-4        cbfp_tile   sign-off     +18.7       0          +10.5     0         0      2,594 um2, 57.3%, PASS
 ==================  ==========  ===========  ==========  =========  ========  ========  =====  =================
 
 "id." marks hold with ideal clocks. Records: ``trial-synthesis.rst``,
@@ -29,5 +30,5 @@ array-copy-trial    cbfp_array  global rte.  +20.1       0          +15.1     0 
 checkout by ``make signoff``, with the trials at the clock tree and global
 route before it), ``array-route-3.rst``, ``tile-scan-order-trial.rst``,
 ``tile-outline-trial.rst``, ``array-clock-trial.rst``, ``tile-route-3.rst``,
-``array-copy-trial.rst``,
+``array-copy-trial.rst``, ``tile-route-4.rst``,
 ``array-route-4.rst``, ``mutants.rst``.

@@ -1,15 +1,15 @@
 name,figure,value
 cbfp_tile,bench_drain_latency_cycles,7
 cbfp_tile,bench_ops_per_cycle,1
-cbfp_tile,cell_area_um2,2734.51
-cbfp_tile,core_area_um2,4194.37
-cbfp_tile,die_area_um2,4478.98
+cbfp_tile,cell_area_um2,2593.58
+cbfp_tile,core_area_um2,4564.3
+cbfp_tile,die_area_um2,4860.91
 cbfp_tile,excepted_endpoints,0
 cbfp_tile,exceptions,2
-cbfp_tile,hold_slack_ns,0.010725
+cbfp_tile,hold_slack_ns,0.010458
 cbfp_tile,period_ns,1.017
-cbfp_tile,power_mw,7.79639
-cbfp_tile,setup_slack_ns,0.019247
+cbfp_tile,power_mw,7.78236
+cbfp_tile,setup_slack_ns,0.018672
 cbfp_tile,synth_cells,16194
 cbfp_tile,timed_endpoints,9570
-cbfp_tile,wire_length_um,89138.8
+cbfp_tile,wire_length_um,95385.5
