@@ -188,8 +188,15 @@ report_check_types -max_slew -max_capacitance -violators
 # Repair
 #
 # The global-route estimate of a new channel net read more than a fifth
-# under its extraction, hence the wide slew margin.
-repair_design -slew_margin 30 -cap_margin 10
+# under its extraction, hence the wide slew margin. Repair runs only where
+# a pin is over its limit on the extracted layout, since with the margin it
+# would otherwise buffer nets that meet their limits (164 on
+# array-route-4's database).
+set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO: $design_misses pins over their slew or capacitance limit"
+if {$design_misses > 0} {
+  repair_design -slew_margin 30 -cap_margin 10
+}
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 
 # The platform bars the delay cells with every *xp* cell.
