@@ -85,17 +85,20 @@ the core's tree should bring ``clk`` to the register file's flops at the
 block's insertion delay.
 
 ==========  ======  ======================================
-Clock       Corner  Insertion delay (``array-route-4``)
+Clock       Corner  Insertion delay (``array-route-5``)
 ==========  ======  ======================================
-``clk``     SS      376.9 to 485.3 ps, mean 429.8 ps
-``clk``     FF      237.2 to 318.0 ps, mean 284.6 ps
+``clk``     SS      394.5 to 459.3 ps, mean 426.3 ps
+``clk``     FF      239.0 to 303.6 ps, mean 279.6 ps
 ==========  ======  ======================================
 
 The figures are the top's own flops on sign-off's extraction (``make
-array-skew``). The tiles' flops lie within 384.5 to 451.2 ps at SS and 246.8
-to 293.2 ps at FF. ``hclk`` reaches only the AHB-Lite slave and the
-synchronizers in the control column, and arrives there at 56.2 ps at SS
-and 33.2 ps at FF (sign-off's mean).
+array-skew``). The tiles' flops lie within 372.8 to 438.0 ps at SS and 239.7
+to 285.1 ps at FF by the tiles' views (391.8 to 448.9 ps at SS in flat
+timing). ``hclk`` reaches only the AHB-Lite slave and the synchronizers in
+the control column, and arrives there at 56.0 ps at SS and 33.1 ps at FF
+(sign-off's mean). The branches are balanced at SS; at FF the issue
+register's branch stands latest (303.7 ps), which costs flat timing hold on
+four inputs (see Open items).
 
 Resets
 ------
@@ -153,10 +156,11 @@ shift mode. In shift mode every input and output has 2000 ps of the
 Input transition
 ----------------
 
-Every tile input but the clock is closed at a 120 ps input transition, and
-the tile's Liberty views carry the same figure as the ``max_transition`` of
-each of those pins. The top's repair buffers every net into a tile to this
-limit, and sign-off checks it there. A core-level timing run that uses the
+Every tile input but the clock is closed for setup at a 120 ps input
+transition, and for hold at a 5 ps edge with no driver delay, and the
+tile's Liberty views carry 120 ps as the ``max_transition`` of each of
+those pins. The top's repair buffers every net into a tile to 20% under
+this limit, and sign-off checks it there. A core-level timing run that uses the
 tile views in place of the block's own must hold the nets into the tiles to
 the same limit, because the tile's own timing was closed at that slew. The
 block's own views carry no such limit on their inputs.
@@ -320,21 +324,21 @@ scan chains             ports, clock and length of each chain; every flop a scan
 Open items
 ----------
 
-The block is not signed off. Both levels were routed on their fixed
-outlines in ``tile-route-3`` and ``array-route-4``, and the views come from
-those databases until the misses below close.
+The tile is signed off (``tile-route-4``, SIGNOFF PASS, and PASS with
+``--release``). The top is not: its views come from ``array-route-5``'s
+database after the ECO stage, which is not sign-off clean.
 
 ===============================  ================================================  =========  ==============
 Item                             Figure                                            Limit      Run
 ===============================  ================================================  =========  ==============
-hold at FF, tile                 -4.3 ps on 8 input paths under a BUFx4 driver     0          tile-route-3
-setup at SS, top                 -106.2 ps on 27 endpoints (stage R)               0          array-route-4
-port skew, top                   54.3 ps on one register                           50.85 ps   array-route-4
-slew, top                        35 pins at SS, worst 372.5 ps                     320 ps     array-route-4
-slew at tile inputs              about 30 pins at SS, worst 167.5 ps               120 ps     array-route-4
-flat timing, setup at SS         -86.9 ps top to tile (stage R)                    0          array-route-4
-skew over all flops              108.4 ps at SS, 80.7 ps at FF                     100 ps     array-route-4
+slew at a tile input, top        tile (2, 1) ``ctl_valid`` 131.1 ps at SS          120 ps     array-route-5
+routing rules after the ECO      15,914 items on 9,938 nets that the ECO held      0          array-route-5
+GDS against the database         1 M2 wire missing, at (142.494, 7.443) um         0          array-route-5
+flat timing, hold at FF          -5.9 ps on four inputs into the issue register    0          array-route-5
 ===============================  ================================================  =========  ==============
 
-Flat timing met hold at FF in ``array-route-4`` (+0.1 ps) and setup from
-the tiles to the top (+64.4 ps).
+Setup at SS (+5.1 ps), hold (+5.4 ps), port skew (32.3 ps), clock slew
+(52.2 ps), IR and the skew over all flops (86.5 ps at SS, 64.6 ps at FF)
+pass on that database. Flat timing passes setup at SS (+10.5 ps; +30.0 ps
+top to tile, +98.7 ps tile to top) and hold across the tiles at FF
+(+7.1 ps and more).

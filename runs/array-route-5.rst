@@ -1,0 +1,156 @@
+array-route-5: the top with column copies of the R entry, through the ECO stage
+===============================================================================
+
+Run ``array-route-5`` took the top in the working build from synthesis to
+GDS on the views of ``tile-route-4``, at eight threads, with the flow of
+this round: the R entry register's column copies (commit 79d0d4c), placed
+beside their columns and clocked from leaves of their own, far registers
+behind copies of their gates, repair to 20% under every slew limit and to
+20 ps of setup margin (4eb3033), and the ECO stage (4a1c2b5, f4cb693 and
+the later change below). Detailed routing took 54 minutes and ended with 0
+violations.
+
+Clock tree and global route
+---------------------------
+
+The branch balance took 241 stages to a target of 450.4 ps at SS (flow
+estimate), equal to the tiles' mean. After it the free registers stood at
+435.5 to 469.8 ps, the four columns' copies at 455.6 to 456.4 ps, the
+tiles' registers at 449.0 to 449.7 ps and the X1 gate, 30 ps late by
+design, at 478.7 to 480.4 ps. Nine of result column 0's registers and two
+of tracking's ``s_gate`` went behind copies of their gates.
+
+Global route ended without overflow, with 15,367 cells. Its worst setup
+path was +7.09 ps on a tile's ``scan_en`` pin, which sign-off does not
+time; repair had brought every other path to its 20 ps margin. Its 30
+slew flags are all ``north_res`` pins of the north row, which are tied low
+and which sign-off does not count.
+
+The flow's final report, on its own extraction of the routed top: setup
++5.05 ps, hold +5.38 ps (sign-off's functional mode), and 11 tile inputs
+over their 120 ps limit, up to 176.2 ps (tile (3, 3) ``ctl_empty``).
+
+ECO stage
+---------
+
+Round 1 found the 11 pins, buffered 74 nets with 69 cells, routed 157 nets
+(134 touched, 23 over changed cells) while 20,422 stayed held, and ended
+with 0 routing violations. Its extraction left one pin over: tile (2, 1)
+``ctl_valid`` at 131.1 ps, a net that the round had buffered. A second
+round then stopped in the resizer::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire7377/Y' and net 'net7376' at grid (272745, 54435): found route to 1 pins, expected 2
+
+because the global routes of nets routed in the round before no longer
+match them. With new nets estimated from placement in later rounds, the
+stage ran again from the start; round 1 gave the same result, and round 2
+buffered 25 nets with 15 cells and then stopped in the router::
+
+    [ERROR DRT-0218] Guide is not connected to design for net issue_b_data\[448\]
+
+with 18,264 routed nets held against 20,422 in round 1, so about 2,200
+nets had lost their wiring between the rounds. The cause was not found.
+The stage was put back to the one round of commit f4cb693 (the multi-round
+script is not committed), and its database from that round, made by the
+committed script, is the one signed off below. A threshold swap of the
+last pin's driver (BUFx6f from RVT to SLVT), tried by hand in a scratch
+session, took it from 131.1 to 121.2 ps only.
+
+Sign-off
+--------
+
+A run of the timing, clock and electrical checks (``--only``) on the ECO
+database first, and then the whole ``signoff run``, which gave::
+
+    SIGNOFF FAIL cbfp_array (not signed off): 25 passed; failed: routing, drc, lvs; open: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Timing, clocks and flat timing on sign-off's parasitics:
+
+=====================================  ==================  ==================
+Figure                                 array-route-4       array-route-5
+=====================================  ==================  ==================
+setup, func SS (views)                 -106.2 ps, R        +5.1 ps
+hold, FF (views)                       +0.1 ps             +5.4 ps
+slew at SS                             35 pins             1 pin, 131.1 ps
+port skew at SS                        54.3 ps             32.3 ps
+clock slew at TT                       44.7 ps             52.2 ps
+flat setup at SS, all / top to tile    -86.9 ps            +10.5 / +30.0 ps
+flat setup at SS, tile to top (X1)     +64.4 ps            +98.7 ps
+flat hold at FF, all                   +0.1 ps             -5.9 ps
+flat hold at FF, across the tiles      +0.1 ps             +7.1 ps
+skew over all flops, SS / FF           108.4 / 80.7 ps     67.5 / 64.6 ps
+=====================================  ==================  ==================
+
+The worst setup path is now ``sequencer/issue_code[2]`` to tile (3, 3)
+``ctl_code[2]``; stage R has left the list. The flat hold miss is on four
+input ports into the issue register (``op_code[2]`` to
+``sequencer/issue_code[2]`` at -5.9 ps, then ``op_b_exp[1]``,
+``op_code[1]``, ``op_code[0]``). Sign-off passes the same path at
++8.5 ps: its port budget counts from a register at 259.3 ps at FF, while
+the flat session's reference for the inputs stands at 244.9 ps, and the
+issue register, on the control gate's branch with six BUFx12f stages
+ahead of the gate, arrives at 303.7 ps. The branches are balanced at SS
+only, and the stage cells' delays scale differently to FF.
+
+The ECO's routing
+-----------------
+
+The whole run failed ``routing`` and ``lvs`` on the ECO database::
+
+    fail rules/Min_Area/M2: 12576 in .../routing/violations.txt: _00_ at 2.889 177.975 um, access at 6.021 193.671 um, access at 6.273 193.941 um and 12573 more
+    fail gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 142.494 7.443 um
+
+In all 15,914 rule items (minimum area on M2 to M6, corner spacing on M2
+to M4, three end-of-line items on M3) on 9,938 nets, almost all in the
+control column and the south strip, where the top's cells stand densest.
+Only 77 of those nets are among the ones that the ECO routed. The same
+check on the flow's routed database before the ECO (``signoff run --only
+routing``) passes all six of its items. So the ECO's way of holding the
+untouched nets (their wiring turned into special wires while the router
+runs, and attached again afterwards) leaves that wiring failing these
+rules; which shapes go missing or change was not worked out. The stage stays in the flow, since it is the only route to the
+slew limit here, but its database is not sign-off clean until the holding
+is replaced.
+
+The DRC deck found the same damage in the GDS::
+
+    fail rule/V1.M2.EN.2: 11055 of 'enclosure of V1 by M2 on one side : 5nm' at (18.84, 157.73) in cbfp_array, (19.02, 158.54) in cbfp_array, (19.48, 156.92) in cbfp_array and 11052 more; stock blocks have none
+    fail rule/M3.S.6: 373 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (13.74, 153.30) in cbfp_array, (12.63, 157.28) in cbfp_array, (13.64, 158.59) in cbfp_array and 370 more; stock blocks have none
+
+and 58 corner spacings on M2, 2 V1 spacings and the missing M2 wire. The
+GDS of the database before the ECO was not checked.
+
+What passed
+-----------
+
+Of the whole run: setup, hold and pulse width in both modes at every
+corner, clocks (port skew 32.3 ps, clock slew 52.2 ps), the other
+electrical items, sdc, constrained, exceptions, crossings, equivalence,
+gate simulation, bench, coverage, mutants, IR (1.016% VDD and 0.879% VSS
+at the top; with the tile's 0.314% and 0.287%, ``make ir-total`` reads
+1.330% and 1.166% against 2%), power (134.26 mW with the 16 tiles), the
+die-area goal (110,266 um2) and levels (the tile's PASS).
+
+The project's checks on this database:
+
+- ``make array-scan-shift``: SCAN PASS through all 21 chains (37,830
+  flops).
+- ``make flat-timing``: FLAT PASS at SS (setup +10.5 ps), FLAT FAIL at FF
+  (hold -5.9 ps, above).
+- ``make array-skew``: ARRAY SKEW PASS, 86.5 ps at SS and 64.6 ps at FF.
+- ``make ir-total`` and ``make final-targets`` (both levels): pass; the
+  top's SLVT share is 2.0%.
+
+What is open, and the next step for each
+----------------------------------------
+
+- The ECO's holding of untouched nets: replace it, for example by routing
+  from a DEF in a scratch session and splicing the new nets' wiring back,
+  or by leaving the routed nets as they are and clearing their guides, and
+  check the result with ``signoff run --only routing`` before a whole run.
+- The last slew pin: a second ECO round that works, or a stronger driver
+  for the net, once the holding is sound.
+- Flat hold at FF on the issue register's inputs: balance the branches at
+  both corners, or use the same stage cells on every branch.
+- ``signoff run --record`` and ``--release`` at the top, once its whole run
+  passes.

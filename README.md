@@ -12,72 +12,73 @@ the top level `cbfp_array`.
 
 The routed top, M2 to M6 over the cells: 16 tiles in a 4x4 array, the
 control column west of it and the port and result registers in the south
-strip (run `array-route-4`). The routed tile is in
-`runs/cbfp_tile_routed.png`.
+strip (run `array-route-5`). The routed tile is in
+`runs/cbfp_tile_routed.png` (run `tile-route-4`).
 
 ## Status
 
-Neither level is signed off. The figures below come from the working
-build of the flow at commit f93a3de, with the tile's sign-off driver file
-of 59be08b, and are not yet from a clean checkout's `make signoff`. The
-runs are recorded in `runs/tile-route-3.rst` and `runs/array-route-4.rst`,
-and every miss stands in `signoff/pending` with its figure and cause. The
-hand-off views made from these databases, and their read-back, are in
-`runs/handoff-1.rst`.
+The tile is signed off; the top is not. The figures below come from the
+working build of the flow at commit f4cb693 (`runs/tile-route-4.rst`,
+`runs/array-route-5.rst`), not yet from a clean checkout's `make signoff`. Every miss stands in `signoff/pending` with its
+figure and cause.
 
-The tile (`tile-route-3`) now has its fixed outline of 71.442 x 68.040 um,
-derived from the routed cell area (57.0%, 1.050:1), scan chains ordered by
-clock branch (555 hold buffers after the tree, against 2,664), and every
-input closed at a 120 ps transition budget that its views carry. Its whole
-`signoff run` gave SIGNOFF FAIL with 26 checks passed: DRC, LVS, setup
-(+17.7 ps), IR (0.31%) and the die-area goal pass, and hold misses by 4.3 ps
-at FF on eight input paths, because sign-off drives the inputs with a sharp
-edge while the flow closed hold at the 120 ps budget. The shift simulation
-and the final targets pass. The earlier tile, `tile-route-2`, was signed
-off at the old outline (65.7%).
+**cbfp_tile (`tile-route-4`): signed off.** Rebuilt at its fixed outline of
+71.442 x 68.040 um (57.3%, 1.050:1) with its inputs closed for hold at a
+sharp edge, its whole `signoff run --record` gave SIGNOFF PASS with 27
+checks passed (setup +18.7 ps, hold +10.5 ps at FF, IR 0.31%, DRC and LVS
+clean), and `signoff run --release` gave SIGNOFF PASS with 28. The shift
+simulation of its four chains and its final targets pass.
 
-The top (`array-route-4`) went to GDS on those views, with its tree
-balanced branch by branch and timing views that now carry OCV in their
-checks. Its whole `signoff run` gave SIGNOFF FAIL with 25 checks passed:
-DRC and LVS are clean, the die-area goal passes (110,266 um2), hold is met
-at every corner, stage X1 is closed (+64.4 ps flat), and the IR drop of
-both levels is 1.32% on VDD and 1.16% on VSS (`make ir-total`). It misses
-stage R by 106.2 ps (-86.9 ps flat), port skew by 3.4 ps on one register,
-slew on 35 pins at SS, about 30 of them tile inputs over the 120 ps limit,
-its levels check (the tile's FAIL) and its record, and the skew over all
-flops is 108.4 ps at SS against 100 ps. The scan shift through all 21
-chains (37,794 flops), the four-state check and the final targets pass, and
-`make ci` passed on commit aae598a. The RTL is frozen from commit d095810
-on.
+**cbfp_array (`array-route-5`): not signed off.** Stage R now starts from a
+copy of the entry register for each column (an RTL change for the failing
+path; `make function` passes), and the routed top went through the new
+ECO stage. Its whole `signoff run` gave SIGNOFF FAIL with 25 checks
+passed: timing is met at every corner in both modes (setup +5.1 ps, hold
++5.4 ps), port skew (32.3 ps), clock slew, IR (1.33% VDD and 1.17% VSS with
+the tile), power, the die-area goal and the levels check pass. It fails
+routing, DRC and LVS, all on wiring that the ECO stage damaged: the nets
+that it held untouched while it routed fail minimum area and via
+enclosure afterwards (15,914 routing items and 11,055 V1 enclosures on
+9,938 nets, one M2 wire missing from the GDS), while the same routing
+check passes on the database before the ECO. One tile input stays
+over its 120 ps slew limit (131.1 ps). The scan shift through all 21
+chains, the skew over all flops (86.5 ps at SS), `make ir-total` and the
+final targets pass; flat timing passes setup at SS (+10.5 ps) and misses
+hold at FF by 5.9 ps on four input ports into the issue register.
+`make ci` passed on commit f4cb693 with an empty HOME. `make handoff`
+wrote and read back the views of both levels with 2 of 52 checks failing
+(`runs/handoff-2.rst`).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps | tile +17.7 ps; top -106.2 ps (27 endpoints, stage R) | tile-route-3, array-route-4 | tile met, top open |
-| hold | 0 ps | tile -4.3 ps at FF under sign-off's input driver; top met | tile-route-3, array-route-4 | tile open, top met |
-| flat timing across the tiles | 0 ps | setup -86.9 ps top to tile (stage R), +64.4 ps tile to top (X1); hold +0.1 ps at FF | array-route-4, `make flat-timing` | setup open |
-| skew over all flops of both levels | 100 ps | 108.4 ps at SS, 80.7 ps at FF | array-route-4, `make array-skew` | open |
-| tile utilization | 57% | 57.0% routed | tile-route-3, `make final-targets` | met |
-| tile outline | 1.05:1, 5,020 um2 | 71.442 x 68.040 um (1.050:1), 4,860.9 um2 | tile-route-3 | met |
-| array outline | 114,000 um2 | 347.274 x 317.520 um, 110,266 um2 | array-route-4 | met |
-| channels | 10 um | 9.774 and 9.720 um | array-route-4 | met |
+| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps | tile +18.7 ps; top +5.1 ps | tile-route-4, array-route-5 | met |
+| hold | 0 ps | tile +10.5 ps; top +5.4 ps, both at FF | tile-route-4, array-route-5 | met |
+| flat timing across the tiles | 0 ps | setup +10.5 ps at SS (+30.0 top to tile, +98.7 tile to top); hold -5.9 ps at FF on four input ports into the issue register, +7.1 ps and more across the tiles | array-route-5, `make flat-timing` | hold open |
+| skew over all flops of both levels | 100 ps | 86.5 ps at SS, 64.6 ps at FF | array-route-5, `make array-skew` | met |
+| tile utilization | 57% | 57.3% routed | tile-route-4, `make final-targets` | met |
+| tile outline | 1.05:1, 5,020 um2 | 71.442 x 68.040 um (1.050:1), 4,860.9 um2 | tile-route-4 | met |
+| array outline | 114,000 um2 | 347.274 x 317.520 um, 110,266 um2 | array-route-5 | met |
+| channels | 10 um | 9.774 and 9.720 um | array-route-5 | met |
 | throughput | 1 operation per cycle | 1.0 | bench `test=workload` | met |
 | drain latency | 12 cycles | 12 at worst, 7 without a hazard | bench | met |
-| results bit-exact against the model | every bit | bench and gate simulation pass at both levels | tile-route-3, array-route-4 | met |
-| SLVT share | 28% | tile 0.5%, top 1.6% | `make final-targets` | met |
-| static IR drop | 0.5% tile, 2% with the top | tile 0.31%; top 1.01%; both 1.32% VDD, 1.16% VSS | tile-route-3, array-route-4, `make ir-total` | met |
-| DRC, LVS | clean | clean at both levels | tile-route-3, array-route-4 | met |
-| slew, clock slew, port skew | 320 ps (120 ps at tile inputs), 60 ps, 5% | tile met; top 35 pins at SS, clock slew 44.7 ps, port skew 54.3 ps on one register | array-route-4 | slew and port skew open |
-| power | reported | tile 7.73 mW, top 132.7 mW with its 16 tiles | tile-route-3, array-route-4 | reported |
+| results bit-exact against the model | every bit | bench and gate simulation pass at both levels | tile-route-4, array-route-5 | met |
+| SLVT share | 28% | tile 0.5%, top 2.0% | `make final-targets` | met |
+| static IR drop | 0.5% tile, 2% with the top | tile 0.31%; top 1.02%; both 1.33% VDD, 1.17% VSS | tile-route-4, array-route-5, `make ir-total` | met |
+| DRC, LVS | clean | tile clean; top fails on the ECO stage's wiring (11,055 V1 enclosures, one M2 wire missing from the GDS) | tile-route-4, array-route-5 | top open |
+| slew, clock slew, port skew | 320 ps (120 ps at tile inputs), 60 ps, 5% | tile met; top 1 tile input at 131.1 ps, clock slew 52.2 ps, port skew 32.3 ps | array-route-5 | slew open |
+| routing rules after the ECO | 0 | 15,914 items on 9,938 nets that the ECO held | array-route-5 | open |
+| power | reported | tile 7.78 mW, top 134.3 mW with its 16 tiles | tile-route-4, array-route-5 | reported |
 
-Open work, in order. Stage R: a copy of the entry register's shift field
-for each column in its channel (an RTL change, with this path as its
-reason), and the long control nets on M6 and M7. The branch balance must
-judge registers on the routed clock, or take the saturation flags off
-their gate's shared leaf, which fixes both port skew and most of the skew
-over all flops. The top's repair needs a slew margin for the tile inputs.
-The tile must close hold at a sharp input edge (`set_input_transition
--min`). Then a clean `make signoff`, `signoff run --record` at both levels,
-and the hand-off and release.
+Open work, in order. The ECO stage must hold the nets that it does not
+touch without changing their wiring (`runs/array-route-5.rst`); until then
+its database fails routing, DRC and LVS. The one tile input over its slew
+limit needs a second ECO round that works: the resizer and then the router
+stopped on the first round's nets. Flat hold at FF on the issue register's
+inputs needs the branch balance to hold at FF as well as at SS: that
+branch, balanced at SS with six BUFx12f stages, arrives 44 ps after
+sign-off's reference register at FF. Then a clean `make signoff`,
+`signoff run --record` and `--release` at the top, and release 1.0, which
+is not made.
 
 ## Building and testing
 
@@ -96,7 +97,7 @@ It takes about 20 minutes. Other targets:
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make array-place` | a level through placement |
 | `make early` | `signoff run --early` at both levels |
-| `make signoff` | both levels to GDS, `signoff run` at each, then the project's own checks (about four hours from a clean checkout at four threads; the flow now runs at eight) |
+| `make signoff` | both levels to GDS, the top through its ECO stage (`array-eco`), `signoff run` at each, then the project's own checks (about four hours from a clean checkout at four threads; the flow now runs at eight) |
 | `make ir-total`, `make final-targets`, `make flat-timing`, `make array-skew` | the project's own sign-off checks, one at a time |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order and scan chains of both levels, each read back by the tool that integration uses (`make handoff-check`) |
 
