@@ -108,7 +108,15 @@ check on the flow's routed database before the ECO (``signoff run --only
 routing``) passes all six of its items. So the ECO's way of holding the
 untouched nets (their wiring turned into special wires while the router
 runs, and attached again afterwards) leaves that wiring failing these
-rules; which shapes go missing or change was not worked out. The stage stays in the flow, since it is the only route to the
+rules. A scratch check took the flow's routed database before the ECO,
+turned all 20,510 routed nets into special wires and attached their wiring
+again at once, with no routing in between: ``signoff run --only routing``
+passes all six items on it. So the damage comes from the detailed route
+run while the nets are held, and not from the holding itself. The pattern
+(V1 enclosure by M2 and minimum area on M2, spread over every dense area)
+points at something that the router rewrites for the whole block, such as
+its via definitions or the pin access that it is made to compute again,
+which the held wiring still refers to; this was not checked. The stage stays in the flow, since it is the only route to the
 slew limit here, but its database is not sign-off clean until the holding
 is replaced.
 
