@@ -114,9 +114,17 @@ again at once, with no routing in between: ``signoff run --only routing``
 passes all six items on it. So the damage comes from the detailed route
 run while the nets are held, and not from the holding itself. The pattern
 (V1 enclosure by M2 and minimum area on M2, spread over every dense area)
-points at something that the router rewrites for the whole block, such as
-its via definitions or the pin access that it is made to compute again,
-which the held wiring still refers to; this was not checked. The stage stays in the flow, since it is the only route to the
+points at something that the router rewrites for the whole block. The
+block's via definitions are the same before and after the ECO (14, equal
+shapes). The wiring of a held net is not: net ``access``, which the ECO
+did not route, has an M2 segment from 5.940 to 6.318 um before and two,
+5.940 to 6.102 and 6.084 to 6.318 um, after, and 14 shapes more in all;
+held and given back without routing, it stays identical. A trial that
+destroyed any wire the router might have written on a held net before
+attaching the original again (in a build of its own, from this run's
+routed database) gave the same re-encoded wire and the same routing
+failures, so that change was not kept. Where the router rewrites the
+held wiring was not found. The stage stays in the flow, since it is the only route to the
 slew limit here, but its database is not sign-off clean until the holding
 is replaced.
 
