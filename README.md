@@ -45,9 +45,9 @@ over its 120 ps slew limit (131.1 ps). The scan shift through all 21
 chains, the skew over all flops (86.5 ps at SS), `make ir-total` and the
 final targets pass; flat timing passes setup at SS (+10.5 ps) and misses
 hold at FF by 5.9 ps on four input ports into the issue register.
-`make ci` passed on commits f4cb693 and aa27b01 from a clean clone with an empty HOME. `make handoff`
-wrote and read back the views of both levels with 2 of 52 checks failing
-(`runs/handoff-2.rst`).
+`make ci` passed on commits f4cb693 and aa27b01 from a clean clone with
+an empty HOME. `make handoff` wrote and read back the views of both
+levels with 2 of 52 checks failing (`runs/handoff-2.rst`).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
