@@ -368,51 +368,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# Extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $eco_results/eco.spef
-write_spef $eco_spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $eco_spef
-}
-report_worst_slack -max -digits 2
-report_check_types -max_slew -max_capacitance -violators
-
-# Threshold swaps on the extracted layout
-#
-# New wires add coupling to the held wires beside them, which cost a path
-# into tile (3,3) 30 ps on the array-route-3 database. Swaps between
-# threshold flavors mend such paths without new wiring, so the extraction
-# stays valid. The nets at a swapped cell are estimated from placement
-# meanwhile, since the global routes no longer match every routed net. A
-# swap also dropped the wiring of the nets at the swapped cell, so every
-# wire is detached from its net meanwhile and attached again afterwards.
-set routed_cells {}
-foreach inst [$block getInsts] {
-  dict set routed_cells [$inst getName] [cell_state $inst]
-}
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $eco_spef
-}
-set wires {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    $wire detach
-    dict set wires [$net getName] $wire
-  }
-}
-repair_timing -setup -sequence vt_swap -setup_margin 5
-dict for {name wire} $wires {
-  $wire attach [$block findNet $name]
-}
-foreach inst [$block getInsts] {
-  if {[dict get $routed_cells [$inst getName]] ne [cell_state $inst]} {
-    error "ECO: [$inst getName] changed outline in the threshold swaps"
-  }
-}
+# The database is written before extraction: OpenRCX orders every net's
+# wiring again as it extracts, and in array-route-5 the database written
+# after it failed minimum area and V1 enclosure on 9,938 nets that the ECO
+# never routed (net access: one M2 segment split in two at a via). The
+# flow's final report extracts the written database in a session of its
+# own, as for any routed database. Threshold swaps on the extracted layout,
+# which this stage made until then, went with it.
 set unrouted {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL"
@@ -423,18 +385,20 @@ foreach net [$block getNets] {
 if {[llength $unrouted] > 0} {
   error "ECO: [llength $unrouted] nets without wiring: [lrange $unrouted 0 9]"
 }
+if {$markers > 0} {
+  error "ECO: $markers routing markers remain, see $::env(REPORTS_DIR)/eco_drc.rpt"
+}
+write_eco_database
+
+# Extraction, for this log only
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $eco_results/eco.spef
+write_spef $eco_spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_spef
-}
-
-foreach corner $::env(CORNERS) {
   report_checks -path_delay min_max -scenes $corner -group_path_count 2 -format end
 }
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_check_types -max_slew -max_capacitance -violators
-
-if {$markers > 0} {
-  error "ECO: $markers routing markers remain, see $::env(REPORTS_DIR)/eco_drc.rpt"
-}
-write_eco_database
