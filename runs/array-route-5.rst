@@ -170,3 +170,23 @@ What is open, and the next step for each
   both corners, or use the same stage cells on every branch.
 - ``signoff run --record`` and ``--release`` at the top, once its whole run
   passes.
+
+Cause found after the run
+-------------------------
+
+The held net ``access`` was dumped at each step of the stage in a build of
+its own: its wiring was identical before and after the detailed route and
+changed only at the extraction that follows, where OpenRCX orders every
+net's wiring again. The stage wrote its database after that extraction
+and after the threshold swaps made on it. The stage now writes its
+database before extracting (commit 7a3ed9d), and drops the threshold
+swaps that needed the extraction. Run again in that build from
+``array-route-5``'s routed database, its database keeps ``access``
+identical to the flow's, and ``signoff run --only routing`` on it finds 6
+items where the run above found 15,914::
+
+    fail rules/Corner_Spacing/M2: 2 in .../routing/violations.txt: exponent/net5678 and exponent/net5743 at 55.130 162.405 um, net6935 and tracking/_117_ at 27.328 154.539 um
+    fail rules/Corner_Spacing/M3: 4 in .../routing/violations.txt: column_shift[2] and net6903 at 27.207 158.964 um, entry_copy_leaf_1_delay_1_clock and net10891 at 105.471 160.171 um, exponent/_0390_ and net10186 at 18.855 161.022 um and 1 more
+
+Neither DRC, LVS nor the rest of sign-off was run on that database, and
+the top was not signed off with it.
