@@ -119,7 +119,7 @@ block's via definitions are the same before and after the ECO (14, equal
 shapes). The wiring of a held net is not: net ``access``, which the ECO
 did not route, has an M2 segment from 5.940 to 6.318 um before and two,
 5.940 to 6.102 and 6.084 to 6.318 um, after, and 14 shapes more in all;
-held and given back without routing, it stays identical. A trial that
+held and given back without routing, it stays identical. A first trial that
 destroyed any wire the router might have written on a held net before
 attaching the original again (in a build of its own, from this run's
 routed database) gave the same re-encoded wire and the same routing
@@ -160,10 +160,9 @@ The project's checks on this database:
 What is open, and the next step for each
 ----------------------------------------
 
-- The ECO's holding of untouched nets: replace it, for example by routing
-  from a DEF in a scratch session and splicing the new nets' wiring back,
-  or by leaving the routed nets as they are and clearing their guides, and
-  check the result with ``signoff run --only routing`` before a whole run.
+- The ECO's routing damage: found after the run (last section); the stage
+  now writes its database before extracting. Its remaining six corner
+  spacings, and the whole sign-off of its database, are open.
 - The last slew pin: a second ECO round that works, or a stronger driver
   for the net, once the holding is sound.
 - Flat hold at FF on the issue register's inputs: balance the branches at

@@ -69,9 +69,11 @@ levels with 2 of 52 checks failing (`runs/handoff-2.rst`).
 | routing rules after the ECO | 0 | 15,914 items on 9,938 nets that the ECO held | array-route-5 | open |
 | power | reported | tile 7.78 mW, top 134.3 mW with its 16 tiles | tile-route-4, array-route-5 | reported |
 
-Open work, in order. The ECO stage must hold the nets that it does not
-touch without changing their wiring (`runs/array-route-5.rst`); until then
-its database fails routing, DRC and LVS. The one tile input over its slew
+Open work, in order. The ECO's routing damage came from writing its
+database after an OpenRCX extraction, which orders every net's wiring
+again; the stage now writes first (commit 7a3ed9d), and a trial from
+array-route-5's routed database fell from 15,914 routing items to 6, not
+yet signed off (`runs/array-route-5.rst`). The one tile input over its slew
 limit needs a second ECO round that works: the resizer and then the router
 stopped on the first round's nets. Flat hold at FF on the issue register's
 inputs needs the branch balance to hold at FF as well as at SS: that
