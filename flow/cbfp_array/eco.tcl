@@ -76,6 +76,14 @@ proc restore_guides {net guides} {
 # shapes, and gets its own wiring and guides back afterwards. The router
 # rejects guides on a special net (DRT-0218), so they are set aside
 # meanwhile.
+#
+# The router keeps new wiring at the layer's spacing from held wiring, but
+# it does not check the convex corners on M2 and M3 (20 nm apart) against
+# it: from array-route-5's routed database, ECO trials left six and one such
+# items, each between a routed and a held net, while the router counted
+# none. A rule of twice the spacing on the routed nets left three markers
+# that ten passes did not clear, and routing their two nets again without
+# the rule did not clear them either (runs/array-eco-5.rst).
 proc route_nets {names} {
   set block [ord::get_db_block]
   set routed {}
@@ -185,19 +193,69 @@ report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_check_types -max_slew -max_capacitance -violators
 
-# Repair
+# Slew and capacitance repair
 #
 # The global-route estimate of a new channel net read more than a fifth
-# under its extraction, hence the wide slew margin. Repair runs only where
-# a pin is over its limit on the extracted layout, since with the margin it
-# would otherwise buffer nets that meet their limits (164 on
-# array-route-4's database).
+# under its extraction, hence the wide slew margin. Repair works only on
+# the nets with a pin over its limit on the extracted layout, and every
+# other net is held by set_dont_touch meanwhile. With the margin alone it
+# also buffered nets that met their limits: 164 on array-route-4's
+# database, and 63 on array-route-5's, where one of them then missed
+# (tile (2,1) ctl_valid at 131.1 ps, its new wire routed 84 um on M3 where
+# the old one ran on M5).
 set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: $design_misses pins over their slew or capacitance limit"
 if {$design_misses > 0} {
+  with_output_to_variable limit_report { report_check_types -max_slew -max_capacitance -violators }
+  set over_nets {}
+  foreach line [split $limit_report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    # The instance's brackets are part of its name; the port's are a bus index.
+    set slash [string last / $pin_name]
+    set instance [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
+    set pin [get_pins -quiet $instance/[string range $pin_name [expr {$slash + 1}] end]]
+    if {[llength $pin] != 1 || [llength [get_nets -quiet -of_objects $pin]] != 1} {
+      error "ECO: the limit report names $pin_name, which is not one connected pin"
+    }
+    dict set over_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  if {[dict size $over_nets] == 0} {
+    error "ECO: $design_misses pins over their limits, but none read from the report"
+  }
+  set held_nets {}
+  foreach net [get_nets -hierarchical *] {
+    if {![dict exists $over_nets [get_full_name $net]]} {
+      lappend held_nets $net
+    }
+  }
+  puts "ECO: repair on [dict size $over_nets] nets, [llength $held_nets] held"
+  set_dont_touch $held_nets
   repair_design -slew_margin 30 -cap_margin 10
+  unset_dont_touch $held_nets
 }
+
+# Setup repair
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
+
+# Hold repair, with more margin at the compute inputs
+#
+# The input budgets count from the register whose clock arrives nearest the
+# mean arrival. Sign-off picks it at the top, which sees the tiles through
+# their views; flat timing picks it among every flop of the die. In
+# array-route-5 flat timing's reference at FF came 14.4 ps earlier, and
+# this session, with both corners loaded, read the worst input (op_code[2]
+# into sequencer/issue_code) 6.9 ps kinder than sign-off: flat hold missed
+# by 5.9 ps on four inputs that sign-off passed. In this session only, the
+# compute inputs' earliest arrival is therefore taken 20 ps before the
+# budget's, so that their hold repair leaves room for both references. The
+# constraints written with the database are the flow's own.
+set early_inputs [get_ports {op_valid core_stall op_code* op_acc* op_a_exp* op_b_exp* op_a_data* op_b_data*}]
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend early_inputs {*}[get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}[at_mean_arrival clk] -min -20 $early_inputs
 
 # The platform bars the delay cells with every *xp* cell.
 unset_dont_use [get_lib_cells HB*]
