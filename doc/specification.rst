@@ -444,6 +444,19 @@ late in the cycle, and behind its gate the single register of
 ``array-route-1`` was clocked up to 140 ps after the top's other registers,
 which cost the far tile (3, 3) 24.5 ps of setup at SS.
 
+The top's input budgets count from the register whose clock arrives
+nearest the mean arrival of ``clk``. Sign-off picks that register at the
+top, where the tiles are views; flat timing picks it among every flop of
+the die, and in ``array-route-5`` its pick arrived 14.4 ps earlier at FF.
+The issue register's branch, balanced at SS, arrives late at FF, so four
+operand inputs into it passed hold at sign-off (+8.5 ps) and missed it by
+5.9 ps flat. The balance stays as it is; the ECO stage instead repairs
+hold at the compute inputs (operands, handshake and compute scan inputs)
+as if they arrived 20 ps before their budget, in its own session only,
+and the constraints written with the database stay the flow's. In the
+trial ``array-eco-5`` this took 12 hold buffers, and flat hold at FF rose
+to +5.4 ps with setup at SS at +10.8 ps.
+
 Power
 -----
 
