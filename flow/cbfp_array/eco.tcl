@@ -72,18 +72,20 @@ proc restore_guides {net guides} {
 # The detailed router's first two passes cover the whole die, whatever it
 # has to route (45 minutes each here), and it flags markers on routed nets
 # that it may not change, which then never clear. Every other routed net is
-# therefore held as a special net, whose wiring the router keeps as fixed
-# shapes, and gets its own wiring and guides back afterwards. The router
-# rejects guides on a special net (DRT-0218), so they are set aside
-# meanwhile.
+# therefore held: its wiring is taken off and stands meanwhile as routing
+# obstructions of the same shapes, the net is marked special so that the
+# router leaves it alone, and it gets its own wiring and guides back
+# afterwards. The router rejects guides on a special net (DRT-0218), so
+# they are set aside meanwhile.
 #
-# The router keeps new wiring at the layer's spacing from held wiring, but
-# it does not check the convex corners on M2 and M3 (20 nm apart) against
-# it: from array-route-5's routed database, ECO trials left six and one such
-# items, each between a routed and a held net, while the router counted
-# none. A rule of twice the spacing on the routed nets left three markers
-# that ten passes did not clear, and routing their two nets again without
-# the rule did not clear them either (runs/array-eco-5.rst).
+# Held wiring was first kept as the special net's own wiring. The router
+# keeps new wiring at the layer's spacing from that, but it did not check
+# the convex corners on M2 and M3 (20 nm apart) against it: from
+# array-route-5's routed database, ECO trials left six and one such items,
+# each between a routed and a held net, while the router counted none.
+# Against obstructions of the same shapes, rerouting trial 1's 157 nets
+# left two of the six, both on M2; the other ways tried are in
+# runs/array-eco-5.rst.
 proc route_nets {names} {
   set block [ord::get_db_block]
   set routed {}
@@ -92,6 +94,7 @@ proc route_nets {names} {
   }
 
   set held {}
+  set obstructions {}
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set paths [odb::dbWirePathItr]
@@ -100,20 +103,28 @@ proc route_nets {names} {
     if {[$net isSpecial] || $wire eq "NULL" || [dict exists $routed [$net getName]]} {
       continue
     }
-    set special_wire [odb::dbSWire_create $net ROUTED]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
         if {[$shape isVia]} {
+          # A via's metal above and below, at its place
           set point [$path_shape cget -point]
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          odb::dbSBox_create $special_wire $via [$point getX] [$point getY] NONE
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+              lappend obstructions [odb::dbObstruction_create $block $layer \
+                [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+                [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+            }
+          }
         } else {
-          odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
       }
     }
@@ -127,7 +138,7 @@ proc route_nets {names} {
     $net setSpecial
     dict set held [$net getName] [list $wire $guides]
   }
-  puts "ECO: routing [dict size $routed] nets, [dict size $held] routed nets held"
+  puts "ECO: routing [dict size $routed] nets, [dict size $held] routed nets held as [llength $obstructions] obstructions"
 
   # The router writes pin access back to the database when it ends, and
   # crashed there (dbITerm::setAccessPoint) on the access points that the
@@ -155,10 +166,12 @@ proc route_nets {names} {
   # move it. Ten passes settle the rest.
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 10 -verbose 1} result]
 
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
   dict for {name entry} $held {
     lassign $entry wire guides
     set net [$block findNet $name]
-    odb::dbNet_destroySWires $net
     $net clearSpecial
     $wire attach $net
     restore_guides $net $guides
