@@ -85,10 +85,10 @@ the core's tree should bring ``clk`` to the register file's flops at the
 block's insertion delay.
 
 ==========  ======  ======================================
-Clock       Corner  Insertion delay (``array-route-5``)
+Clock       Corner  Insertion delay (``array-route-6``)
 ==========  ======  ======================================
-``clk``     SS      394.5 to 459.3 ps, mean 426.3 ps
-``clk``     FF      239.0 to 303.6 ps, mean 279.6 ps
+``clk``     SS      394.5 to 459.3 ps, mean 426.1 ps
+``clk``     FF      239.0 to 303.6 ps, mean 279.5 ps
 ==========  ======  ======================================
 
 The figures are the top's own flops on sign-off's extraction (``make
@@ -97,8 +97,8 @@ to 285.1 ps at FF by the tiles' views (391.8 to 448.9 ps at SS in flat
 timing). ``hclk`` reaches only the AHB-Lite slave and the synchronizers in
 the control column, and arrives there at 56.0 ps at SS and 33.1 ps at FF
 (sign-off's mean). The branches are balanced at SS; at FF the issue
-register's branch stands latest (303.7 ps), which costs flat timing hold on
-four inputs (see Open items).
+register's branch stands latest (303.7 ps); the ECO stage gives the compute
+inputs 20 ps of extra hold margin for it, and flat hold passes.
 
 Resets
 ------
@@ -324,21 +324,26 @@ scan chains             ports, clock and length of each chain; every flop a scan
 Open items
 ----------
 
-The tile is signed off (``tile-route-4``, SIGNOFF PASS, and PASS with
-``--release``). The top is not: its views come from ``array-route-5``'s
-database after the ECO stage, which is not sign-off clean.
+Both levels pass sign-off: the tile in a clean checkout's ``make signoff``
+(``array-route-6``, SIGNOFF PASS, and PASS with ``--release`` in
+``tile-route-4``), the top in the working build (``array-eco-6``, SIGNOFF
+PASS with ``--record``). The views come from those databases
+(``runs/handoff-3.rst``).
 
-===============================  ================================================  =========  ==============
-Item                             Figure                                            Limit      Run
-===============================  ================================================  =========  ==============
-slew at a tile input, top        tile (2, 1) ``ctl_valid`` 131.1 ps at SS          120 ps     array-route-5
-routing rules after the ECO      15,914 items on 9,938 nets that the ECO held      0          array-route-5
-GDS against the database         1 M2 wire missing, at (142.494, 7.443) um         0          array-route-5
-flat timing, hold at FF          -5.9 ps on four inputs into the issue register    0          array-route-5
-===============================  ================================================  =========  ==============
+=====================================  ==============================================  =========  ==============
+Item                                   Figure                                          Limit      Run
+=====================================  ==============================================  =========  ==============
+top's ``signoff run --release``        not run                                         PASS       n/a
+top from a clean checkout              SIGNOFF OPEN: 1 corner spacing on M3 with the   PASS       array-route-6
+                                       ECO stage before commit f7e1571
+tile SS view, feedthrough inputs       earliest arrival allowed about 20 ps earlier    equal      handoff-3
+                                       than the netlist's (``north_res``,
+                                       ``south_a`` slots 1 to 3)
+=====================================  ==============================================  =========  ==============
 
-Setup at SS (+5.1 ps), hold (+5.4 ps), port skew (32.3 ps), clock slew
-(52.2 ps), IR and the skew over all flops (86.5 ps at SS, 64.6 ps at FF)
-pass on that database. Flat timing passes setup at SS (+10.5 ps; +30.0 ps
-top to tile, +98.7 ps tile to top) and hold across the tiles at FF
-(+7.1 ps and more).
+Setup at SS (+5.0 ps), hold (+5.4 ps), port skew (32.2 ps), clock slew
+(53.2 ps), IR, routing, DRC and LVS pass on the top's signed-off database.
+Flat timing passes setup at SS (+10.8 ps; +30.3 ps top to tile, +98.6 ps
+tile to top) and hold at FF (+5.4 ps; +7.6 ps tile to top), and the skew
+over all flops is 86.5 ps at SS and 64.7 ps at FF, on ``array-route-6``'s
+database, whose cells and timing equal the signed-off one's.

@@ -78,5 +78,31 @@ trial 3, then its two nets routed      12, 10, 12, 7, 7 markers in five passes; 
 again without the rule (trial 4)       stopped by hand
 =====================================  ===========================================  ==========================================
 
-The stage therefore routes as in trial 2, and the corner-spacing items
-between its nets and held ones stay open in ``signoff/pending``.
+Held wiring as obstructions
+---------------------------
+
+A fifth way kept: the held nets' wiring stands, while the stage routes, as
+routing obstructions of the same shapes (each wire segment, and the metal
+of each via above and below), and the nets stay special without wiring.
+Rerouting trial 1's 157 nets this way from its database (six threads,
+detailed routing 1,472 s, markers 112, 4, 4, 0) and ``--only routing``::
+
+    fail rules/Corner_Spacing/M2: 2 ... exponent/net5678 and exponent/net5743 at 55.130 162.405 um, net6935 and tracking/_117_ at 27.328 154.539 um
+
+The four M3 items were gone; the two on M2 stand where they stood in
+trial 1, to the nanometre. Commit f7e1571 makes this the stage's way of
+holding wiring.
+
+Clean checkout at 1d8497a
+-------------------------
+
+The ECO stage of trial 2's kind (special-net wiring, 72fdfd3) ran in the
+clean-checkout build of ``array-route-6`` at eight threads, on a routed
+database equal to ``array-route-5``'s (same via count after global route):
+11 slew nets with 11 buffers, 13 hold buffers on 12 compute inputs, 24
+cells, 55 nets routed, 0 markers. ``--only routing,electrical`` on its
+database::
+
+    PASS  electrical   13 of 13 items passed, 80 s
+    FAIL  routing      5 of 6 items passed, 645 s
+            fail rules/Corner_Spacing/M3: 1 ... net10892 and result/_0001_ at 18.063 31.381 um

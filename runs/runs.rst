@@ -24,6 +24,9 @@ array-route-4       cbfp_array  sign-off     -106.2      -840.9     +0.1      0 
 array-copy-trial    cbfp_array  global rte.  +20.1       0          +15.1     0         n/a    column copies, old tile
 tile-route-4        cbfp_tile   sign-off     +18.7       0          +10.5     0         0      2,594 um2, 57.3%, PASS
 array-route-5       cbfp_array  sign-off     +5.1        0          +5.4      0         0      FAIL: ECO wiring
+array-route-6       cbfp_tile   sign-off     +18.7       0          +10.5     0         0      clean, PASS
+array-route-6       cbfp_array  sign-off     +5.0        0          +5.4      0         0      clean, 1 open
+array-eco-6         cbfp_array  sign-off     +5.0        0          +5.4      0         0      PASS, recorded
 ==================  ==========  ===========  ==========  =========  ========  ========  =====  =================
 
 "id." marks hold with ideal clocks. Records: ``trial-synthesis.rst``,
@@ -32,5 +35,7 @@ checkout by ``make signoff``, with the trials at the clock tree and global
 route before it), ``array-route-3.rst``, ``tile-scan-order-trial.rst``,
 ``tile-outline-trial.rst``, ``array-clock-trial.rst``, ``tile-route-3.rst``,
 ``array-copy-trial.rst``, ``tile-route-4.rst``,
-``array-route-5.rst``, ``handoff-2.rst``,
+``array-route-5.rst``, ``handoff-2.rst``, ``array-eco-5.rst``,
+``array-route-6.rst`` (both levels from a clean checkout by ``make
+signoff``), ``array-eco-6.rst``, ``handoff-3.rst``,
 ``array-route-4.rst``, ``mutants.rst``.

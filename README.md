@@ -12,76 +12,71 @@ the top level `cbfp_array`.
 
 The routed top, M2 to M6 over the cells: 16 tiles in a 4x4 array, the
 control column west of it and the port and result registers in the south
-strip (run `array-route-5`). The routed tile is in
+strip (run `array-eco-6`). The routed tile is in
 `runs/cbfp_tile_routed.png` (run `tile-route-4`).
 
 ## Status
 
-The tile is signed off; the top is not. The figures below come from the
-working build of the flow at commit f4cb693 (`runs/tile-route-4.rst`,
-`runs/array-route-5.rst`), not yet from a clean checkout's `make signoff`. Every miss stands in `signoff/pending` with its
-figure and cause.
+The figures below come from two runs. `array-route-6` is a clean
+checkout's `make signoff` (started at commit 18c5a28, at 72fdfd3 for the
+top's ECO stage and at 1d8497a for its sign-off; the earlier stages have
+the same inputs at all three). `array-eco-6` is the ECO stage of commit
+f7e1571, which holds untouched wiring as routing obstructions, run in the
+working build on the same routed top (`array-route-5`'s, equal to
+`array-route-6`'s). Records: `runs/array-route-6.rst`, `runs/array-eco-5.rst`,
+`runs/array-eco-6.rst`.
 
-**cbfp_tile (`tile-route-4`): signed off.** Rebuilt at its fixed outline of
-71.442 x 68.040 um (57.3%, 1.050:1) with its inputs closed for hold at a
-sharp edge, its whole `signoff run --record` gave SIGNOFF PASS with 27
-checks passed (setup +18.7 ps, hold +10.5 ps at FF, IR 0.31%, DRC and LVS
-clean), and `signoff run --release` gave SIGNOFF PASS with 28. The shift
-simulation of its four chains and its final targets pass.
+**cbfp_tile: signed off.** In `array-route-6` it reproduced `tile-route-4`
+to the last digit and gave SIGNOFF PASS with 28 checks passed: setup +18.7
+ps at SS, hold +10.5 ps at FF, IR 0.31%, 7.78 mW, 57.3% on its fixed
+outline of 71.442 x 68.040 um, DRC and LVS clean. `--record` and
+`--release` gave SIGNOFF PASS in `tile-route-4`.
 
-**cbfp_array (`array-route-5`): not signed off.** Stage R now starts from a
-copy of the entry register for each column (an RTL change for the failing
-path; `make function` passes), and the routed top went through the new
-ECO stage. Its whole `signoff run` gave SIGNOFF FAIL with 25 checks
-passed: timing is met at every corner in both modes (setup +5.1 ps, hold
-+5.4 ps), port skew (32.3 ps), clock slew, IR (1.33% VDD and 1.17% VSS with
-the tile), power, the die-area goal and the levels check pass. It fails
-routing, DRC and LVS, all on wiring that the ECO stage damaged: the nets
-that it held untouched while it routed fail minimum area and via
-enclosure afterwards (15,914 routing items and 11,055 V1 enclosures on
-9,938 nets, one M2 wire missing from the GDS), while the same routing
-check passes on the database before the ECO. One tile input stays
-over its 120 ps slew limit (131.1 ps). The scan shift through all 21
-chains, the skew over all flops (86.5 ps at SS), `make ir-total` and the
-final targets pass; flat timing passes setup at SS (+10.5 ps) and misses
-hold at FF by 5.9 ps on four input ports into the issue register.
-`make ci` passed on commits f4cb693 and aa27b01 from a clean clone with
-an empty HOME. `make handoff` wrote and read back the views of both
-levels with 2 of 52 checks failing (`runs/handoff-2.rst`).
+**cbfp_array: signed off in the working build, not yet from a clean
+checkout.** `signoff run --record` on `array-eco-6` gave SIGNOFF PASS with
+29 checks passed (routing, DRC and LVS clean; setup +5.0 ps and hold +5.4
+ps at every corner in both modes; port skew 32.2 ps; clock slew 53.2 ps;
+IR 1.02%; 134.25 mW) and wrote the top's row of `runs/signoff.csv`.
+`signoff run --release` at the top has not been run yet. In the clean
+checkout's `array-route-6` the top gave SIGNOFF OPEN with 27 checks passed
+and one corner spacing on M3 open in routing and DRC: its ECO stage still
+held wiring as special-net wiring, against which the router does not
+check corner spacing. All ten steps of that `make signoff` passed: both
+shift simulations (4 and 21 chains), the four-state reset simulation, flat
+timing (setup +10.8 ps at SS, hold +5.4 ps at FF), IR over both levels
+(1.33% VDD, 1.17% VSS), the skew over all flops (86.5 ps at SS, 64.7 ps at
+FF), the final targets and the CI flow. Those project checks ran on
+`array-route-6`'s databases, not on `array-eco-6`'s. `make handoff` wrote
+the views of `tile-route-4` and `array-eco-6` with 2 of 52 read-back
+checks failing (`runs/handoff-3.rst`).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps | tile +18.7 ps; top +5.1 ps | tile-route-4, array-route-5 | met |
-| hold | 0 ps | tile +10.5 ps; top +5.4 ps, both at FF | tile-route-4, array-route-5 | met |
-| flat timing across the tiles | 0 ps | setup +10.5 ps at SS (+30.0 top to tile, +98.7 tile to top); hold -5.9 ps at FF on four input ports into the issue register, +7.1 ps and more across the tiles | array-route-5, `make flat-timing` | hold open |
-| skew over all flops of both levels | 100 ps | 86.5 ps at SS, 64.6 ps at FF | array-route-5, `make array-skew` | met |
-| tile utilization | 57% | 57.3% routed | tile-route-4, `make final-targets` | met |
-| tile outline | 1.05:1, 5,020 um2 | 71.442 x 68.040 um (1.050:1), 4,860.9 um2 | tile-route-4 | met |
-| array outline | 114,000 um2 | 347.274 x 317.520 um, 110,266 um2 | array-route-5 | met |
-| channels | 10 um | 9.774 and 9.720 um | array-route-5 | met |
+| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps | tile +18.7 ps; top +5.0 ps | array-route-6, array-eco-6 | met |
+| hold | 0 ps | tile +10.5 ps; top +5.4 ps, both at FF | array-route-6, array-eco-6 | met |
+| flat timing across the tiles | 0 ps | setup +10.8 ps at SS (+30.3 top to tile, +98.6 tile to top); hold +5.4 ps at FF (+7.6 tile to top, +34.7 top to tile) | array-route-6, `make flat-timing` | met |
+| skew over all flops of both levels | 100 ps | 86.5 ps at SS, 64.7 ps at FF | array-route-6, `make array-skew` | met |
+| tile utilization | 57% | 57.3% routed | array-route-6, `make final-targets` | met |
+| tile outline | 1.05:1, 5,020 um2 | 71.442 x 68.040 um (1.050:1), 4,860.9 um2 | array-route-6 | met |
+| array outline | 114,000 um2 | 347.274 x 317.520 um, 110,266 um2 | array-eco-6 | met |
+| channels | 10 um | 9.774 and 9.720 um | array-route-6 | met |
 | throughput | 1 operation per cycle | 1.0 | bench `test=workload` | met |
 | drain latency | 12 cycles | 12 at worst, 7 without a hazard | bench | met |
-| results bit-exact against the model | every bit | bench and gate simulation pass at both levels | tile-route-4, array-route-5 | met |
-| SLVT share | 28% | tile 0.5%, top 2.0% | `make final-targets` | met |
-| static IR drop | 0.5% tile, 2% with the top | tile 0.31%; top 1.02%; both 1.33% VDD, 1.17% VSS | tile-route-4, array-route-5, `make ir-total` | met |
-| DRC, LVS | clean | tile clean; top fails on the ECO stage's wiring (11,055 V1 enclosures, one M2 wire missing from the GDS) | tile-route-4, array-route-5 | top open |
-| slew, clock slew, port skew | 320 ps (120 ps at tile inputs), 60 ps, 5% | tile met; top 1 tile input at 131.1 ps, clock slew 52.2 ps, port skew 32.3 ps | array-route-5 | slew open |
-| routing rules after the ECO | 0 | 15,914 items on 9,938 nets that the ECO held | array-route-5 | open |
-| power | reported | tile 7.78 mW, top 134.3 mW with its 16 tiles | tile-route-4, array-route-5 | reported |
+| results bit-exact against the model | every bit | bench and gate simulation pass at both levels | array-route-6, array-eco-6 | met |
+| SLVT share | 28% | tile 0.5%, top 2.1% | array-route-6, `make final-targets` | met |
+| static IR drop | 0.5% tile, 2% with the top | tile 0.31%; top 1.02%; both 1.33% VDD, 1.17% VSS | array-route-6, `make ir-total` | met |
+| DRC, LVS | clean | tile clean; top clean | array-route-6, array-eco-6 | met |
+| slew, clock slew, port skew | 320 ps (120 ps at tile inputs), 60 ps, 5% | no pin over its limit; clock slew 53.2 ps; port skew 32.2 ps | array-eco-6 | met |
+| routing rules after the ECO | 0 | 0 (1 corner spacing in array-route-6's older stage) | array-eco-6 | met |
+| power | reported | tile 7.78 mW, top 134.25 mW with its 16 tiles | array-route-6, array-eco-6 | reported |
 
-Open work, in order. The ECO's routing damage came from writing its
-database after an OpenRCX extraction, which orders every net's wiring
-again; the stage now writes first (commit 7a3ed9d), and a trial from
-array-route-5's routed database fell from 15,914 routing items to 6, not
-yet signed off (`runs/array-route-5.rst`). The one tile input over its slew
-limit needs a second ECO round that works: the resizer and then the router
-stopped on the first round's nets. Flat hold at FF on the issue register's
-inputs needs the branch balance to hold at FF as well as at SS: that
-branch, balanced at SS with six BUFx12f stages, arrives 44 ps after
-sign-off's reference register at FF. Then a clean `make signoff`,
-`signoff run --record` and `--release` at the top, and release 1.0, which
-is not made.
+Open: `signoff run --release` at the top; a clean checkout's `make
+signoff` at f7e1571 or later, which would sign the top off from a clean
+checkout; the project checks on `array-eco-6`'s database; the tile's SS
+view at its feedthrough inputs, which lets them arrive about 20 ps earlier
+than the netlist allows (`runs/handoff-3.rst`). Release 1.0 is not made.
 
+## Building and testing
 ## Building and testing
 
 The test command, which `.ci/run` calls:
