@@ -37,7 +37,22 @@ modes), port skew 32.2 ps, clock slew 53.2 ps, clock skew 64.8 ps, IR
 110,266 um2 of die. The run wrote the top's rows of ``runs/signoff.csv``.
 ``signoff/pending`` was empty for it.
 
-Not run on this database: the project's checks (shift simulation, flat
-timing, skew over all flops, IR over both levels, final targets), which
-passed on ``array-route-6``'s database, whose cells and timing are the same
-and whose ECO wiring differs; and ``signoff run --release``.
+Project checks on this database, in the working build at commit 7d3f754
+(``make array-scan-shift flat-timing ir-total array-skew final-targets``),
+with the same figures as on ``array-route-6``'s::
+
+    SCAN PASS                                   (21 chains)
+    flat setup WNS 10.8 TNS 0.0
+    FLAT PASS at SS
+    flat hold WNS 5.4
+    FLAT PASS at FF
+    VDD: top 1.016% + tile 0.314% = 1.330% (at most 2.0%) pass
+    VSS: top 0.879% + tile 0.287% = 1.166% (at most 2.0%) pass
+    slow: top registers 394.5 to 459.3 ps (mean 426.1), tile clock pins 200.2 to 217.3 ps, tile registers 372.8 to 438.4 ps, skew 86.5 ps
+    fast: top registers 239.0 to 303.6 ps (mean 279.5), tile clock pins 135.7 to 149.9 ps, tile registers 239.7 to 285.4 ps, skew 64.7 ps
+    ARRAY SKEW PASS: at most 100 ps
+    pass: SLVT share 2.1% of 14495 logic cells, at most 28%
+    check_floorplan: passed
+
+``make ci`` passed on commit 7d3f754 from a clean clone with an empty HOME
+(``.ci/run``, 5 passed, 0 failed).

@@ -45,8 +45,9 @@ check corner spacing. All ten steps of that `make signoff` passed: both
 shift simulations (4 and 21 chains), the four-state reset simulation, flat
 timing (setup +10.8 ps at SS, hold +5.4 ps at FF), IR over both levels
 (1.33% VDD, 1.17% VSS), the skew over all flops (86.5 ps at SS, 64.7 ps at
-FF), the final targets and the CI flow. Those project checks ran on
-`array-route-6`'s databases, not on `array-eco-6`'s. `make handoff` wrote
+FF), the final targets and the CI flow. The same project checks, run
+again on `array-eco-6`'s databases, passed with the same figures. `make ci`
+passed on commit 7d3f754 from a clean clone with an empty HOME. `make handoff` wrote
 the views of `tile-route-4` and `array-eco-6` with 2 of 52 read-back
 checks failing (`runs/handoff-3.rst`).
 
@@ -72,7 +73,7 @@ checks failing (`runs/handoff-3.rst`).
 
 Open: `signoff run --release` at the top; a clean checkout's `make
 signoff` at f7e1571 or later, which would sign the top off from a clean
-checkout; the project checks on `array-eco-6`'s database; the tile's SS
+checkout; the tile's SS
 view at its feedthrough inputs, which lets them arrive about 20 ps earlier
 than the netlist allows (`runs/handoff-3.rst`). Release 1.0 is not made.
 
