@@ -327,13 +327,12 @@ Open items
 Both levels pass sign-off: the tile in a clean checkout's ``make signoff``
 (``array-route-6``, SIGNOFF PASS, and PASS with ``--release`` in
 ``tile-route-4``), the top in the working build (``array-eco-6``, SIGNOFF
-PASS with ``--record``). The views come from those databases
+PASS with ``--record`` and with ``--release``). The views come from those databases
 (``runs/handoff-3.rst``).
 
 =====================================  ==============================================  =========  ==============
 Item                                   Figure                                          Limit      Run
 =====================================  ==============================================  =========  ==============
-top's ``signoff run --release``        not run                                         PASS       n/a
 top from a clean checkout              SIGNOFF OPEN: 1 corner spacing on M3 with the   PASS       array-route-6
                                        ECO stage before commit f7e1571
 tile SS view, feedthrough inputs       earliest arrival allowed about 20 ps earlier    equal      handoff-3

@@ -37,6 +37,12 @@ modes), port skew 32.2 ps, clock slew 53.2 ps, clock skew 64.8 ps, IR
 110,266 um2 of die. The run wrote the top's rows of ``runs/signoff.csv``.
 ``signoff/pending`` was empty for it.
 
+``signoff run --release`` on the same database, in a run of its own
+(sign-off refuses ``--release`` together with ``--record``), 80 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cbfp_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Project checks on this database, in the working build at commit 7d3f754
 (``make array-scan-shift flat-timing ir-total array-skew final-targets``),
 with the same figures as on ``array-route-6``'s::

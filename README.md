@@ -32,12 +32,13 @@ ps at SS, hold +10.5 ps at FF, IR 0.31%, 7.78 mW, 57.3% on its fixed
 outline of 71.442 x 68.040 um, DRC and LVS clean. `--record` and
 `--release` gave SIGNOFF PASS in `tile-route-4`.
 
-**cbfp_array: signed off in the working build, not yet from a clean
-checkout.** `signoff run --record` on `array-eco-6` gave SIGNOFF PASS with
+**cbfp_array: signed off in the working build (SIGNOFF PASS, with
+`--record` and with `--release`), not yet from a clean checkout.** `signoff run --record` on `array-eco-6` gave SIGNOFF PASS with
 29 checks passed (routing, DRC and LVS clean; setup +5.0 ps and hold +5.4
 ps at every corner in both modes; port skew 32.2 ps; clock slew 53.2 ps;
-IR 1.02%; 134.25 mW) and wrote the top's row of `runs/signoff.csv`.
-`signoff run --release` at the top has not been run yet. In the clean
+IR 1.02%; 134.25 mW) and wrote the top's row of `runs/signoff.csv`;
+`signoff run --release` on the same database then gave SIGNOFF PASS with
+30 checks passed, its figures matching the record. In the clean
 checkout's `array-route-6` the top gave SIGNOFF OPEN with 27 checks passed
 and one corner spacing on M3 open in routing and DRC: its ECO stage still
 held wiring as special-net wiring, against which the router does not
@@ -71,7 +72,7 @@ checks failing (`runs/handoff-3.rst`).
 | routing rules after the ECO | 0 | 0 (1 corner spacing in array-route-6's older stage) | array-eco-6 | met |
 | power | reported | tile 7.78 mW, top 134.25 mW with its 16 tiles | array-route-6, array-eco-6 | reported |
 
-Open: `signoff run --release` at the top; a clean checkout's `make
+Open: a clean checkout's `make
 signoff` at f7e1571 or later, which would sign the top off from a clean
 checkout; the tile's SS
 view at its feedthrough inputs, which lets them arrive about 20 ps earlier
