@@ -33,8 +33,9 @@ outline of 71.442 x 68.040 um, DRC and LVS clean. `--record` and
 `--release` gave SIGNOFF PASS in `tile-route-4`.
 
 **cbfp_array: signed off in the working build (SIGNOFF PASS, with
-`--record` and with `--release`), not yet from a clean checkout.** `signoff run --record` on `array-eco-6` gave SIGNOFF PASS with
-29 checks passed (routing, DRC and LVS clean; setup +5.0 ps and hold +5.4
+`--record` and with `--release`), not yet from a clean checkout.**
+`signoff run --record` on `array-eco-6` gave SIGNOFF PASS with 29 checks
+passed (routing, DRC and LVS clean; setup +5.0 ps and hold +5.4
 ps at every corner in both modes; port skew 32.2 ps; clock slew 53.2 ps;
 IR 1.02%; 134.25 mW) and wrote the top's row of `runs/signoff.csv`;
 `signoff run --release` on the same database then gave SIGNOFF PASS with
@@ -42,7 +43,8 @@ IR 1.02%; 134.25 mW) and wrote the top's row of `runs/signoff.csv`;
 checkout's `array-route-6` the top gave SIGNOFF OPEN with 27 checks passed
 and one corner spacing on M3 open in routing and DRC: its ECO stage still
 held wiring as special-net wiring, against which the router does not
-check corner spacing. All ten steps of that `make signoff` passed: both
+check corner spacing. That `make signoff` ended with 10 steps passed and
+0 failed, its top sign-off step counting the OPEN verdict as passed: both
 shift simulations (4 and 21 chains), the four-state reset simulation, flat
 timing (setup +10.8 ps at SS, hold +5.4 ps at FF), IR over both levels
 (1.33% VDD, 1.17% VSS), the skew over all flops (86.5 ps at SS, 64.7 ps at
