@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by
-working concrete cases through it by hand, and again later in a second
-reading of the plan. Each row is a case that broke the plan as it stood,
-with the fix that the specification now carries and the testbench run or
-layout run that covers it. Bench runs are named by their plusargs
+Before any design work, concrete cases were worked through the plan
+against the requirements, and the plan was read through again later. Each
+row is a case that broke the plan as it stood, with the fix that the
+specification now carries and the testbench run or layout run that covers
+it. Bench runs are named by their plusargs
 (``tb/cbfp_array_tb.sv``), and layout runs by their record under ``runs/``.
 
 ====  ============================================  ========  ============================================  ==================================

@@ -212,16 +212,16 @@ are defined from the third edge of their own clock after the reset is
 asserted.
 
 ``rst_n`` alone
-  P, every pipeline stage and Q are emptied and every accumulator is
-  marked empty. The enable bit and the clear request return to 0 and the
-  counters to 0. ``op_ready`` is low until the sequencer and all tiles are
-  out of reset and software sets the enable bit again. On the fabric side,
-  every access to a compute-domain register, read or write, whose address
-  phase comes from the second ``hclk`` edge after ``rst_n`` falls until
-  the fabric sees the reset end gets ERROR, and so does an access that was
-  already in wait states. An access that starts in the first four ``hclk``
-  cycles after ``rst_n`` rises may get either ERROR or OKAY, and later ones
-  get OKAY. ``ID`` reads are answered throughout.
+  P, every pipeline stage and Q are emptied and every accumulator is marked
+  empty. The enable bit and the clear request return to 0 and the counters
+  to 0. ``op_ready`` is low until the sequencer and all tiles are out of
+  reset and software sets the enable bit again. On the fabric side, an
+  access to a compute-domain register, read or write, gets ERROR when its
+  address phase comes between the second ``hclk`` edge after ``rst_n`` falls
+  and the time the fabric sees the reset end. An access that was already in
+  wait states gets ERROR too. An access that starts in the first four
+  ``hclk`` cycles after ``rst_n`` rises may get either ERROR or OKAY, and
+  later ones get OKAY. ``ID`` reads are answered throughout.
 
 ``hresetn`` alone
   From the first ``hclk`` edge at which ``hresetn`` is low the slave is

@@ -90,10 +90,10 @@ lanes because every lane computes it from the same values.
 ``E_k`` is the frame at which the block's largest component would have
 exactly ``H = 2`` redundant sign bits, and ``s_k = F_k - E_k`` is the left
 shift that would bring the stored mantissas there. The stored mantissas are
-never shifted in place; the shift is applied at the next update or drain.
+never shifted in place. The shift is applied at the next update or drain.
 
 ``E_k`` is held in 6 bits with a bias of 7 (code ``E_k + 7``, 0 to 38).
-We clamp it below at -7 because a smaller value changes nothing: an update
+We clamp it below at -7 because a smaller value changes nothing. An update
 aligns to at least ``e_p >= 0``, and a drain already gives ``e_r = 0`` at
 ``E_k = -7``. Above ``E_k = 8`` every drain saturates, so the upper clamp
 only has to keep the frame in 5 bits. We put it at 31, where the frame
@@ -134,11 +134,11 @@ The lane computes ``d = e_p - F_k`` ahead of time. The stored shift is then
 ``max(-s_k, d)``, the product shift is ``max(-s_k - d, 0)``, and
 ``F' = F_k + max(-s_k, d)``, so ``s_k`` is the only late input.
 
-Why the sum fits: after step 6 every lane holds at least two redundant sign
-bits at ``E_k``, so an aligned stored mantissa is below ``2^37`` in
-magnitude, the aligned product is at most ``2^31``, and the sum is below
-``2^38``. Saturation in step 4 is reached only after ``E_k`` was clamped at
-31.
+To see why the sum fits, note that after step 6 every lane holds at least
+two redundant sign bits at ``E_k``, so an aligned stored mantissa is below
+``2^37`` in magnitude. The aligned product is at most ``2^31``, and the sum
+is below ``2^38``. Saturation in step 4 is reached only after ``E_k`` was
+clamped at 31.
 
 ``s_k`` lies in -1 to 37. The value -1 appears when the new sum has only
 one redundant sign bit, and the next update then shifts right by at least
@@ -162,8 +162,8 @@ shift right by ``t = e_r + 15 - F_k`` (``t`` lies in -15 to 23):
 The value is then saturated to -32768 to 32767, and the lane flags each
 component that saturated. Note that rounding carries any value from
 32767.5 up to 32768, which then saturates, even where ``E_k`` is 8 or
-less. A drain of an empty accumulator gives zero
-mantissas, ``e_r = 0`` and no saturation. Either way the accumulator is
+less. A drain of an empty accumulator gives zero mantissas, ``e_r = 0`` and
+no saturation. Either way the accumulator is
 empty afterwards. ``E_k`` and ``s_k`` keep their values, and an empty
 accumulator ignores them.
 
@@ -216,11 +216,11 @@ Block-exponent loop
 An update of ``k`` in R logic in cycle ``c`` is in S logic in ``c+1``, D in
 ``c+2`` (written at edge ``c+3``) and L in ``c+3``. The counts are
 registered at ``c+4``, the row minima at ``c+5`` and ``E_k`` and ``s_k``
-at ``c+6``. The next operation on ``k`` can be in R logic in ``c+6``,
-because the top drives, from a register loaded at edge ``c+6``, the entry
-of the accumulator that is in R in that cycle, with the entry that X2 is
-writing bypassed in. Each column of tiles takes that entry from a copy of
-the register of its own (see Floorplan). This gives the reuse rule.
+at ``c+6``. The next operation on ``k`` can be in R logic in ``c+6``.
+This works because the top drives the entry of the accumulator that is in R
+in that cycle from a register loaded at edge ``c+6``, with the entry that X2
+is writing bypassed in. Each column of tiles takes that entry from a copy of
+the register for that column (see Floorplan). This gives the reuse rule.
 
 Hazard rule
 ~~~~~~~~~~~
@@ -260,8 +260,9 @@ Timing budgets
 
 The compute clock has 1017 ps, of which 30 ps are setup uncertainty, and
 every cell and net is derated by 5% both ways. Four stages close the
-block-exponent loop or end on a late input, and each gets a budget at the
-slow corner for logic and wire together.
+block-exponent loop (L, X1, X2 and R) and two carry results and operands
+across the array. Each gets a budget at the slow corner for logic and wire
+together.
 
 =======  =============================================  ===============================  ======
 Stage    From                                           To                               Budget
@@ -277,10 +278,10 @@ operand  P register in the south strip                  T1 register, row 3      
 The tile's port budgets follow from these. A crossing of one channel and
 one tile's feedthrough is taken as 115 ps, and the strip's wire and a
 register's clock-to-output as 60 ps. So the tile's own operands arrive at
-410 ps (row 3, three crossings), its own result and ``lane_sat`` must leave
-by 587 ps after the edge (400 ps of output delay), ``ctl_*`` inputs arrive
-at 300 ps, and ``lane_count`` leaves with 500 ps to spare for X1. The
-feedthroughs get about 100 ps each. ``constraints/cbfp_tile.sdc`` sets these
+410 ps (row 3, three crossings), and its own result and ``lane_sat`` must
+leave by 587 ps after the edge (400 ps of output delay). The ``ctl_*``
+inputs arrive at 300 ps, and ``lane_count`` leaves with 500 ps to spare
+for X1. The feedthroughs get about 100 ps each. ``constraints/cbfp_tile.sdc`` sets these
 numbers and shows the sums.
 
 At the top, the operand inputs arrive 410 ps after the edge at the
@@ -294,25 +295,25 @@ Floorplan
 
 The tile's outline is fixed from the routed tile's cell area, at 57%
 utilization and a width 1.05 times its height. The earlier outline of
-69.12 x 64.80 um was derived from the placed cells alone, and the clock
-tree, the port and feedthrough buffers and the hold cells that the flow adds
-afterwards took the routed tile to 65.7% (``tile-route-2``). So a first
-build at a trial outline of 72.144 x 68.580 um (run ``tile-outline-trial``,
-with the chains ordered by clock branch and every input at a 60 ps
-transition) went to global route, where it held 2,603 um2 of cells. Detailed
+69.12 x 64.80 um was derived from the placed cells alone. The clock tree,
+the port and feedthrough buffers and the hold cells that the flow adds
+afterwards took the routed tile to 65.7% (``tile-route-2``). A first build
+at a trial outline of 72.144 x 68.580 um was therefore taken to global route
+(run ``tile-outline-trial``, with the chains ordered by clock branch and
+every input at a 60 ps transition), where it held 2,603 um2 of cells. Detailed
 routing adds no cells in this flow (``tile-route-2`` held 2,754.86 um2
 after both), so this is the routed area. At 57% the core needs 4,567 um2,
 and with a margin of 1.08 um all round for the pins, w = 1.05 h gives
 71.44 x 68.06 um.
 
 The height is rounded to a multiple of 0.54 um, two rows, so that the core
-holds whole row pairs and starts and ends on the same rail, and the width
-to the 0.054 um site. The outline is 71.442 x 68.040 um (4,861 um2,
-1.050:1), with a core of 69.282 x 65.880 um in which the trial's cells
-stand at 57.0%. The array's grid below is needed only for the place of each
-tile, not for its size, so the steps of 0.432 um and 2.16 um that the old
-outline used, and which would miss 1.05:1 by up to 1.6%, now set the
-array's pitch alone. The tile keeps this outline from RTL freeze on.
+holds whole row pairs and starts and ends on the same rail, and the width to
+the 0.054 um site. The outline is 71.442 x 68.040 um (4,861 um2, 1.050:1),
+with a core of 69.282 x 65.880 um in which the trial's cells stand at 57.0%.
+The array's grid below sets only where each tile is placed, not its size.
+The steps of 0.432 um and 2.16 um that the old outline used would miss
+1.05:1 by up to 1.6%, so they now set the array's pitch alone. The tile
+keeps this outline from RTL freeze on.
 
 Every tile input but the clock is closed at a 120 ps input transition,
 set in the tile's SDC, and the tile's timing views carry 120 ps as each
@@ -320,12 +321,12 @@ input pin's ``max_transition``. The top's repair therefore buffers every net
 into a tile to it, and sign-off checks it there. OpenSTA takes no
 ``set_max_transition`` on a block's pins, which is why the limit sits in the
 view. Before this, the views were written with no driver and took the setup
-of the ``ctl_`` pins at a sharp slew, while the last net of stage R brought
+of the ``ctl_`` pins at a sharp slew. The last net of stage R brought
 356 ps to the far tiles (``array-route-2``), so view-based slack was 80 ps
-kinder than flat timing there. A budget of 60 ps was tried first, but in
-the placed array 1,304 tile pins stood over it, most of them the operand
-feedthroughs from one row to the next at 100 to 120 ps, which only a
-buffer in the channel for each of 768 nets a row could bring down.
+kinder than flat timing there. A budget of 60 ps was tried first, but
+1,304 tile pins in the placed array stood over it. Most of them were the
+operand feedthroughs from one row to the next, at 100 to 120 ps, which only
+a buffer in the channel for each of 768 nets a row could bring down.
 
 The budget is a limit, so it holds setup at its slowest edge only. Sign-off
 drives every tile input with a BUFx4 as the array's repeaters do, which
@@ -334,7 +335,7 @@ brings an edge of about 7 ps, and the tile must close hold at that edge.
 eight input paths. The tile's SDC therefore sets the 120 ps for ``-max``
 only, and a 5 ps edge for ``-min``, with no driver delay, which is earlier
 than any repeater of the array delivers. The top's repair aims 20% under
-every slew limit (``SLEW_MARGIN``), so about 96 ps at the tiles' inputs: in
+every slew limit (``SLEW_MARGIN``), so about 96 ps at the tiles' inputs. In
 ``array-route-4`` repair aimed at the limit itself, and extraction left
 some 30 tile inputs over it, at up to 167.5 ps.
 
@@ -353,14 +354,14 @@ leaves channels of 9.774 um between columns and 9.72 um between rows. The
 pitch and the array's corner are multiples of 0.432 um in x, the common step
 of the sites and the M3, M5 and M7 tracks, and of 2.16 um in y, that of the
 row pairs and the M4 tracks, so every tile's pins and rows fall on the
-top's grid. Lane
-``4c + r`` is the tile in column ``c`` and row ``r``. A control column of
-30 um west of the array holds the sequencer, the exponent file with its
-minimum tree, the AHB-Lite slave and the synchronizers, and a strip of
-12 um south of the array holds the port register P and the result register
-Q under their columns. The die is 347.274 x 317.520 um (110,266 um2). Each column's 384
-operand and result pins sit straight under it in the same order as the
-tile's south pins, and the narrow fields (``op_code``, ``op_acc``, the
+top's grid. Lane ``4c + r`` is the tile in column ``c`` and row ``r``.
+A control column of 30 um west of the array holds the sequencer, the
+exponent file with its minimum tree, the AHB-Lite slave and the
+synchronizers. A strip of 12 um south of the array holds the port register
+P and the result register Q under their columns. The die is
+347.274 x 317.520 um (110,266 um2). Each column's 384 operand and result
+pins sit straight under it in the same order as the tile's south pins, and
+the narrow fields (``op_code``, ``op_acc``, the
 exponents, ``res_valid``, ``res_exp``) sit at the west end of the south
 edge. The AHB-Lite port, the clocks, the resets, ``op_valid``,
 ``op_ready``, ``core_stall`` and scan enter on the west edge.
@@ -372,69 +373,69 @@ the control column before the tree is built.
 
 The R entry's tile fields (``ctl_empty``, ``ctl_shift`` and
 ``ctl_result_exp``) come from four copies of the entry register, one for
-each column, which the flow places in the channel west of its column, level
-with the middle of that column's ``ctl_shift`` pins, ahead of global
-placement. From there the farthest pin is about 117 um away. One register
-in the control column for all 16 tiles took 682 ps from its clock to tile
-(3, 3) in ``array-route-4``, against the 300 ps that the tiles' ``ctl_``
-inputs allow, and missed setup by 106.2 ps. The copies move the long wire
-to the entry's input side, stage X2, where the flow's repair closes it (in
-``array-copy-trial``, from -107.7 ps at the start of repair at global
-route to met). Left to global placement, the copies of that trial spread
-from the control column to the south strip. Each column's copies get a
-leaf of their own off the tile tree's buffer for their column (see
-Clocks). A row channel of 9.72 um has
-202 tracks on M4 and 151 on M6, against about 60 nets per row (the shared broadcast
-of 26 bits and each tile's count and saturation flags).
+each column. Ahead of global placement the flow places each copy in the
+channel west of its column, level with the middle of that column's
+``ctl_shift`` pins. From there the farthest pin is about 117 um away. One
+register in the control column for all 16 tiles took 682 ps from its clock
+to tile (3, 3) in ``array-route-4``, against the 300 ps that the tiles'
+``ctl_`` inputs allow, and missed setup by 106.2 ps. The copies move the
+long wire to the entry's input side, stage X2, where the flow's repair
+closes it (in ``array-copy-trial``, from -107.7 ps at the start of repair at
+global route to met). Left to global placement, the copies of that trial
+spread from the control column to the south strip. Each column's copies get
+a leaf of their own off the tile tree's buffer for their column (see
+Clocks). A row channel of 9.72 um has 202 tracks on M4 and 151 on M6,
+against about 60 nets per row (the shared broadcast of 26 bits and each
+tile's count and saturation flags).
 
 Clocks
 ------
 
 ``clk`` enters mid-west. The top's tree reaches the 16 tile clock pins
 through an H-tree in the channels and the top's own flops through a
-register tree, and every branch is balanced to one arrival at the slow
+register tree. Every branch is balanced to one arrival at the slow
 corner, so the skew over every flop of both levels stays within 100 ps.
 ``hclk`` has its own small tree in the control column. Clock gates (the
 kit's ICG behind ``cbfp_clock_gate``) hold idle stages and unwritten
 accumulators, and their test enable is ``scan_en``.
 
 The tree builder balances gated against free branches with chains of delay
-buffers ahead of the gates, and it did so coarsely: in ``array-route-3`` the
-top's flops spread from 397.6 to 503.5 ps at SS, the result columns' gates
-early and the tracking registers' late, and a scan input missed hold on a
-late one. The flow therefore removes those chains after the tree is built
+buffers ahead of the gates, and it did so coarsely. In ``array-route-3`` the
+top's flops spread from 397.6 to 503.5 ps at SS, with the result columns'
+gates early and the tracking registers' late, and a scan input missed hold
+on a late one. The flow therefore removes those chains after the tree is built
 and balances the branches itself. A branch is the tiles' registers (the
 arrival at their clock pins plus the insertion delay of the tile's view),
 the free registers, or the registers of one gate. The target is the later
 of the tiles' mean and the latest gated branch, since a branch can only be
 delayed. Each round adds one stage ahead of the root of every branch that
-is more than 9 ps early, an HB4xp67 of about 90 ps where it is more than
-100 ps early and a BUFx12f of about 20 ps otherwise, so no branch gets a
-long chain.
+is more than 9 ps early. The stage is an HB4xp67 of about 90 ps where the
+branch is more than 100 ps early and a BUFx12f of about 20 ps otherwise,
+so no branch gets a long chain.
 
-One branch is set apart from the target on purpose: the X1 gate is clocked
+One branch is set apart from the target on purpose. The X1 gate is clocked
 30 ps late, since X1 captures the lane counts of the farthest tile in each
 row. Until ``array-route-4`` the R entry register was also clocked 40 ps
-early on a leaf of its own, for stage R to the farthest tile; its column
-copies (see Floorplan) sit by their tiles, each column's on a leaf off
-the tile tree's buffer in its channel, balanced to the target like any
-branch.
+early on a leaf of its own, for stage R to the farthest tile. Its column
+copies (see Floorplan) now sit by their tiles. Each column's copies hang on
+a leaf off the tile tree's buffer in its channel and are balanced to the
+target like any branch.
 
-The tree builder can hang a few registers far from the rest of their
-branch, which then arrive late or early: the result column's saturation
-flags in the control column, 70 um from their leaf. Registers more than
-12 ps either side of their branch's mean get a copy of their gate beside
-them, with the same clock, enable and test enable, and a leaf below it,
-balanced like any branch. A leaf on the gate's own net made the ICGx1
-drive the long wire, and a feed buffer at the gate left such registers a
-stage late (``array-copy-trial``). In ``array-route-4`` only
-late registers (25 ps) were taken, and column 0's flags stood 22 ps early
-at the tree and 55 ps once routed, over the 50.85 ps of port skew.
+The tree builder can hang a few registers far from the rest of their branch,
+which then arrive late or early. The result column's saturation flags in the
+control column, 70 um from their leaf, are one case. Registers more than
+12 ps either side of their branch's mean get a copy of their gate beside them,
+with the same clock, enable and test enable, and a leaf below it, balanced
+like any branch. A leaf on the gate's own net made the ICGx1 drive the long
+wire, and a feed buffer at the gate left such registers a stage late
+(``array-copy-trial``). In ``array-route-4`` only late registers (25 ps)
+were taken, and column 0's flags stood 22 ps early at the tree and 55 ps
+once routed, over the 50.85 ps of port skew.
 
 At the top, a gate can sit far from its flops (the result register's
 gates were up to 130 um away), and the tree builder then placed the whole
-tree below it beside the gate, so each leaf buffer drove a long wire:
-226 ps of clock slew at SS in ``array-route-1`` against the 60 ps limit.
+tree below it beside the gate, so each leaf buffer drove a long wire. This gave
+226 ps of clock slew at SS in ``array-route-1``, against the 60 ps limit.
 Each leaf buffer of the top's tree that stands more than 10 um from the
 middle of its flops is therefore moved there after the tree is built.
 
@@ -446,16 +447,16 @@ which cost the far tile (3, 3) 24.5 ps of setup at SS.
 
 The top's input budgets count from the register whose clock arrives
 nearest the mean arrival of ``clk``. Sign-off picks that register at the
-top, where the tiles are views; flat timing picks it among every flop of
+top, where the tiles are views. Flat timing picks it among every flop of
 the die, and in ``array-route-5`` its pick arrived 14.4 ps earlier at FF.
 The issue register's branch, balanced at SS, arrives late at FF, so four
 operand inputs into it passed hold at sign-off (+8.5 ps) and missed it by
-5.9 ps flat. The balance stays as it is; the ECO stage instead repairs
+5.9 ps flat. The balance stays as it is. Instead, the ECO stage repairs
 hold at the compute inputs (operands, handshake and compute scan inputs)
-as if they arrived 20 ps before their budget, in its own session only,
-and the constraints written with the database stay the flow's. In the
-trial ``array-eco-5`` this took 12 hold buffers, and flat hold at FF rose
-to +5.4 ps with setup at SS at +10.8 ps.
+as if they arrived 20 ps before their budget. It does this in its own
+session only, and the constraints written with the database stay the
+flow's. In ``array-eco-6`` this took 13 hold buffers on 12 compute
+inputs, and flat hold at FF rose to +5.4 ps with setup at SS at +10.8 ps.
 
 Power
 -----
@@ -468,13 +469,13 @@ because the drops of the two levels add.
 
 The supply bumps stand on a 50 um grid from (25, 25) um, VDD and VSS
 alternating like a chessboard, 21 of each, and each has a 16 um pad. No
-signal routes above M7, so the M8 and M9 straps are as wide and as close
-as the rules allow: 1.92 um wide, each net every 6 um, so a pad covers two
-straps of its net. The first grid had 1.6 um straps every 21.6 um, and its
-spread from each bump gave 2.48% (VDD) and 4.40% (VSS) in
-``array-route-1``. ``scripts/bump_sources.tcl`` writes the feed points
-under each pad into the top's sign-off file, and ``make ir-total`` adds the
-tile's own drop to the top's for the 2% per rail.
+signal routes above M7, so the M8 and M9 straps are as wide and as close as
+the rules allow. They are 1.92 um wide with each net every 6 um, so a pad
+covers two straps of its net. The first grid had 1.6 um straps every
+21.6 um, and its spread from each bump gave 2.48% (VDD) and 4.40% (VSS) in
+``array-route-1``. ``scripts/bump_sources.tcl`` writes the feed points under
+each pad into the top's sign-off file, and ``make ir-total`` adds the tile's
+own drop to the top's for the 2% per rail.
 
 The rows of the top's channels stop 1.35 um from the tiles, while its
 straps stop at the tiles' 1 um halo. With both at 1 um the outermost rail
@@ -495,7 +496,7 @@ chain mixes clocks. Scan shift runs at 200 MHz on both clocks.
 
 In shift mode every port has 2 ns of the 5 ns period outside the block. In
 functional mode the chains carry no data, so the compute chains' ends keep
-a bound with a token 10 ps outside: a chain of tiles runs from the west
+a bound with a token 10 ps outside. A chain of tiles runs from the west
 edge to row 0 of its column and back from row 3, and its wire takes most
 of a cycle. The fabric chain has the bus's 1 ns.
 
@@ -522,13 +523,13 @@ RTL freeze
 The RTL of both levels is frozen from commit d095810 on, and with it the
 tile's pin order. The tile's outline was fixed after the freeze at
 71.442 x 68.040 um, from the routed cell area (see Floorplan), since the
-first outline left the routed tile at 65.7%. The last change
-before the freeze took the R entry register off its clock gate, for the
-setup of stage R at the far tiles (see Clocks). Any later RTL change needs
+first outline left the routed tile at 65.7%. The last change before the
+freeze took the R entry register off its clock gate, for the setup of
+stage R at the far tiles (see Clocks). Any later RTL change needs
 a reason from a report, a review finding or a failing test, and its own
 line in the run records.
 
-One change followed, for a failing path: stage R missed setup by
+One change followed, for a failing path. Stage R missed setup by
 106.2 ps at SS in ``array-route-4`` (``entry_shift[0]`` to tile (3, 3)
 ``ctl_shift[0]``, 27 endpoints), so the entry register's tile fields got a
 copy for each column (``rtl/cbfp_exponent.sv``, ``g_column``). The copies

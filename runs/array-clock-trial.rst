@@ -15,15 +15,15 @@ On sign-off's parasitics, ``array-route-3`` spread the top's flops from
 all (``make array-skew``, 75.3 ps at FF). With the builder's delay chains
 taken out, its branches stood at:
 
-=================================================  =========  ===============
-Branch at the clock tree, chains removed           Registers  Mean arrival
-=================================================  =========  ===============
-free registers                                     121        198.0 ps
-tracking, exponent file and counter gates          9 to 42    347.7 to 377.1 ps
-sequencer columns 0 and 1                          256 each   401.6, 414.6 ps
-result and sequencer columns 2 and 3, result 0, 1  128 to 256 462.9 to 478.9 ps
-tiles (clock pin plus the view's mean insertion)   16         438.6 ps
-=================================================  =========  ===============
+=================================================  ==========  =================
+Branch at the clock tree, chains removed           Registers   Mean arrival
+=================================================  ==========  =================
+free registers                                     121         198.0 ps
+tracking, exponent file and counter gates          9 to 42     347.7 to 377.1 ps
+sequencer columns 0 and 1                          256 each    401.6, 414.6 ps
+result and sequencer columns 2 and 3, result 0, 1  128 to 256  462.9 to 478.9 ps
+tiles (clock pin plus the view's mean insertion)   16          438.6 ps
+=================================================  ==========  =================
 
 So the builder's balancing had to lift the free registers by some 280 ps
 and the small gates by about 130 ps, with chains of BUFx12f of about 16 ps
@@ -36,8 +36,8 @@ Fix
 
 ``flow/cbfp_array/clock_tree.tcl`` now removes the builder's delay buffers
 and balances every branch to one target, the later of the tiles' mean and
-the latest gated branch, with one stage per round ahead of each early
-branch: an HB4xp67 (about 90 ps at SS) where it is more than 100 ps early
+the latest gated branch. Each round adds one stage ahead of each early
+branch, an HB4xp67 (about 90 ps at SS) where it is more than 100 ps early
 and a BUFx12f (about 20 ps) otherwise. Registers more than 25 ps after
 their branch get a leaf of their own beside them. The R entry register's
 flops get their own leaf, 40 ps early, and the X1 gate is set 30 ps late.
@@ -79,7 +79,7 @@ three pins each.
 
 Two limits failed on the way. A limit of 150 ps on every net of the top,
 and then the tiles' first input limit of 60 ps, made repair at global route
-buffer about 1,000 nets, and each run stopped with DPL-0036 on a repair
+buffer about 1,000 nets. Each run stopped with DPL-0036 on a repair
 buffer placed over a tile's middle, beyond the legalizer's reach of 100
 rows. The top keeps the cells' own 320 ps on its nets, and the tiles now
 close their inputs at 120 ps.

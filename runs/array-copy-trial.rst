@@ -10,17 +10,17 @@ the stage that changed. No detailed route, GDS or sign-off was made from it.
 What it tried
 -------------
 
-From the causes read in ``array-route-4``:
+From the causes read in ``array-route-4``, the trial tried these fixes:
 
-- stage R (-106.2 ps at SS, 682 ps from one entry register in the control
-  column to tile (3, 3)): a copy of the register's tile fields for each
-  column (``rtl/cbfp_exponent.sv``), 48 flops in all;
-- port skew on result column 0's saturation flags (22 ps early at the tree,
-  55 ps routed): registers more than 12 ps either side of their branch's
-  mean, rather than only those 25 ps late, get a clock of their own;
-- slew at the tiles' inputs: repair aims 20% under every limit
-  (``SLEW_MARGIN``);
-- the flow's own setup margin, after the fourth attempt ended at +0.2 ps.
+- for stage R (-106.2 ps at SS, 682 ps from one entry register in the
+  control column to tile (3, 3)), a copy of the register's tile fields for
+  each column (``rtl/cbfp_exponent.sv``), 48 flops in all
+- for port skew on result column 0's saturation flags (22 ps early at the
+  tree, 55 ps routed), a clock of their own for registers more than 12 ps
+  either side of their branch's mean, rather than only those 25 ps late
+- for slew at the tiles' inputs, repair to 20% under every limit
+  (``SLEW_MARGIN``)
+- the flow's own setup margin, after the fourth attempt ended at +0.2 ps
 
 Attempts
 --------
@@ -49,7 +49,7 @@ Attempt   Change                                          Result
 
 At global route the flow flags 21 pins over their slew limit in attempts 4
 and 5, all of them ``north_res`` pins of the north row, whose inputs are
-tied low: the ties are not buffered. ``array-route-4`` flagged the same
+tied low. The ties are not buffered. ``array-route-4`` flagged the same
 pins at global route, and its sign-off counted none of them. Every tile
 input that ``array-route-4``'s sign-off found over 120 ps (``ctl_``
 pins) is under the limit here on the global-route estimate.
@@ -69,6 +69,6 @@ beside their columns ahead of global placement
 ``SETUP_SLACK_MARGIN = 20``. The long wire of stage R now sits on X2's
 side, where repair at global route closes it.
 
-Not judged here: detailed routing, extraction and sign-off of any of
-this; the tile's next build (``set_input_transition -min``), which the
-top's next run takes.
+This trial did not judge detailed routing, extraction or sign-off of any
+of this, nor the tile's next build (``set_input_transition -min``), which
+the top's next run takes.

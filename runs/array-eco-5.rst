@@ -11,27 +11,28 @@ that named the trial's database. None of them is a sign-off.
 Trial 1: database written before extraction (commit 7a3ed9d)
 --------------------------------------------------------------
 
-Slew repair at a 30% margin found 74 nets under the margin, for 11 pins
-over the limit, and buffered them with 69 cells; 157 nets were routed (134
-with changed pins or cells, 23 running over changed cells) while 20,422
-stayed held, and the router ended with 0 markers. The held nets kept
-their wiring unchanged. ``--only routing``::
+Slew repair at a 30% margin found 74 nets under the margin, for 11 pins over
+the limit, and buffered them with 69 cells. The router then routed 157 nets
+(134 with changed pins or cells, 23 running over changed cells) while 20,422
+stayed held, and ended with 0 markers. The held nets kept their wiring
+unchanged. ``--only routing``::
 
     fail rules/Corner_Spacing/M2: 2 ... exponent/net5678 and exponent/net5743 at 55.130 162.405 um, net6935 and tracking/_117_ at 27.328 154.539 um
     fail rules/Corner_Spacing/M3: 4 ... column_shift[2] and net6903 at 27.207 158.964 um, ...
 
 In each pair one net was routed by the stage and the other held. The
 stage's extraction left tile (2, 1) ``ctl_valid`` at 131.1 ps, a pin that
-met its limit before the ECO: the repair had split its net, and the new
+met its limit before the ECO. The repair had split its net, and the new
 wire from ``wire10897`` ran 83.7 um on M3 where the old one ran 92.8 um on
 M5.
 
 Trial 2: repair only where a limit is missed (commit 72fdfd3)
 ---------------------------------------------------------------
 
-Slew repair now works on the nets with a pin over its limit, every other
-net held by ``set_dont_touch``, and hold repair takes the compute inputs'
-earliest arrival 20 ps before the budget (in the stage's session only).
+Slew repair now works on the nets with a pin over its limit, and every
+other net is held by ``set_dont_touch``. Hold repair takes the compute
+inputs' earliest arrival 20 ps before the budget (in the stage's session
+only).
 The trial ran before the scan inputs' names were corrected, so only the
 operand and handshake inputs had the extra margin::
 
@@ -58,10 +59,10 @@ Corner spacing against held wiring
 ----------------------------------
 
 The router keeps new wiring at the layer's spacing from held wiring but
-did not check convex corners (20 nm on M2 and M3) against it: it counted
+did not check convex corners (20 nm on M2 and M3) against it. It counted
 0 markers in trials 1 and 2, and every item that sign-off's routing check
 found lies between a routed and a held net. Four ways round it were tried,
-none of them kept:
+and none of them was kept:
 
 =====================================  ===========================================  ==========================================
 attempt                                result                                       why it was dropped
@@ -74,22 +75,23 @@ a rule of twice the spacing on         markers 120, 28, 17, 11, 11, then 3 for  
 every routed net (trial 3)             five passes: two shorts at the sequencer's   each wire, which pins among the rails
                                        pins (``net1699``), one M2 spacing to VDD    do not leave
                                        (``net10877``); the stage stopped
-trial 3, then its two nets routed      12, 10, 12, 7, 7 markers in five passes;    did not converge
+trial 3, then its two nets routed      12, 10, 12, 7, 7 markers in five passes;     did not converge
 again without the rule (trial 4)       stopped by hand
 =====================================  ===========================================  ==========================================
 
 Held wiring as obstructions
 ---------------------------
 
-A fifth way kept: the held nets' wiring stands, while the stage routes, as
-routing obstructions of the same shapes (each wire segment, and the metal
-of each via above and below), and the nets stay special without wiring.
-Rerouting trial 1's 157 nets this way from its database (six threads,
-detailed routing 1,472 s, markers 112, 4, 4, 0) and ``--only routing``::
+A fifth way was kept. While the stage routes, the held nets' wiring stands
+as routing obstructions of the same shapes (each wire segment, and the
+metal of each via above and below), and the nets stay special without
+wiring. Trial 1's 157 nets were rerouted this way from its database (six
+threads, detailed routing 1,472 s, markers 112, 4, 4, 0), and
+``--only routing`` gave::
 
     fail rules/Corner_Spacing/M2: 2 ... exponent/net5678 and exponent/net5743 at 55.130 162.405 um, net6935 and tracking/_117_ at 27.328 154.539 um
 
-The four M3 items were gone; the two on M2 stand where they stood in
+The four M3 items were gone, and the two on M2 stand where they stood in
 trial 1, to the nanometre. Commit f7e1571 makes this the stage's way of
 holding wiring.
 
@@ -98,10 +100,10 @@ Clean checkout at 1d8497a
 
 The ECO stage of trial 2's kind (special-net wiring, 72fdfd3) ran in the
 clean-checkout build of ``array-route-6`` at eight threads, on a routed
-database equal to ``array-route-5``'s (same via count after global route):
-11 slew nets with 11 buffers, 13 hold buffers on 12 compute inputs, 24
-cells, 55 nets routed, 0 markers. ``--only routing,electrical`` on its
-database::
+database equal to ``array-route-5``'s (same via count after global route).
+It buffered 11 slew nets with 11 buffers and put 13 hold buffers on 12
+compute inputs, 24 cells in all, and routed 55 nets with 0 markers.
+``--only routing,electrical`` on its database gave::
 
     PASS  electrical   13 of 13 items passed, 80 s
     FAIL  routing      5 of 6 items passed, 645 s

@@ -31,8 +31,8 @@ Sign-off (``signoff run --record``, 73 minutes, DRC 3,951 s of it)::
     PASS  drc          3 of 3 items passed, 3951 s
     SIGNOFF PASS cbfp_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Figures: setup +5.013 ps and hold +5.379 ps (worst over corners and
-modes), port skew 32.2 ps, clock slew 53.2 ps, clock skew 64.8 ps, IR
+The figures were setup +5.013 ps and hold +5.379 ps (worst over corners
+and modes), port skew 32.2 ps, clock slew 53.2 ps, clock skew 64.8 ps, IR
 1.016% (7.11 mV), power 134.25 mW, 2,121.2 um2 of the top's own cells,
 110,266 um2 of die. The run wrote the top's rows of ``runs/signoff.csv``.
 ``signoff/pending`` was empty for it.
@@ -43,9 +43,9 @@ modes), port skew 32.2 ps, clock slew 53.2 ps, clock skew 64.8 ps, IR
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS cbfp_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Project checks on this database, in the working build at commit 7d3f754
-(``make array-scan-shift flat-timing ir-total array-skew final-targets``),
-with the same figures as on ``array-route-6``'s::
+The project checks ran on this database in the working build, at commit
+7d3f754 and with the same figures as on ``array-route-6``'s
+(``make array-scan-shift flat-timing ir-total array-skew final-targets``)::
 
     SCAN PASS                                   (21 chains)
     flat setup WNS 10.8 TNS 0.0

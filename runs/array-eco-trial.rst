@@ -23,14 +23,14 @@ As a stage of the flow (``array-eco-stage``)
 --------------------------------------------
 
 The script is now the stage ``array-eco`` of the Makefile, between
-``array-final`` and ``array-gds``. It repairs in sign-off's functional
-mode (``scan_en`` held low), so that it no longer chases the tiles'
-``scan_en`` pins, which sign-off does not time, and writes ``6_1_fill.odb``
-to a flow variant of its own (``eco``), whose final report and GDS the flow
-then makes. GDS, sign-off (``signoff/cbfp_array.toml``), the shift
-simulation, the skew and final-target checks and the hand-off views take
-the top from that variant. With nothing to repair, the database goes on as
-it was, without routing.
+``array-final`` and ``array-gds``. It repairs in sign-off's functional mode
+(``scan_en`` held low), so that it no longer chases the tiles' ``scan_en``
+pins, which sign-off does not time. It writes ``6_1_fill.odb`` to a flow
+variant of its own (``eco``), and the flow then makes that variant's final
+report and GDS. GDS, sign-off (``signoff/cbfp_array.toml``), the shift
+simulation, the skew and final-target checks and the hand-off views take the
+top from that variant. With nothing to repair, the database goes on as it
+was, without routing.
 
 The stage was run once, by ``make array-gds`` with ``array-final`` taken as
 made, at four threads, on a copy of ``array-route-4``'s routed database
@@ -47,9 +47,9 @@ pins over their slew limit             36              3 (tile inputs,
 =====================================  ==============  ===============
 
 It changed 239 cells, routed 547 nets (424 touched, 123 over changed
-cells) while 19,701 were held, and ended at 0 routing violations; the
-stage took 40 minutes and the final report and GDS of the variant 5 more.
-Stage R could not close from the one register, as expected; the column
+cells) while 19,701 were held, and ended at 0 routing violations. The
+stage took 40 minutes, and the final report and GDS of the variant 5 more.
+As expected, stage R could not close from the one register. The column
 copies remove that path. The flow's SPEF drops the parasitics of the tree
 builder's gate clones, whose names hold an unescaped ``/``, so the stage
 times those few nets on the global-route estimate. Nothing of this run

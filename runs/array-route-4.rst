@@ -60,10 +60,10 @@ Stage R
 -------
 
 The entry register is clocked 40 ps early as planned (450.3 ps against the
-far tile's clock pin at 197.9 ps plus its insertion), but the top takes
-682 ps from its clock to the far tile's ``ctl_shift[0]``, against a budget
-of 300 ps, through three long nets of 77, 83 and 122 ps of wire delay
-between repair buffers. The corrected view then asks 163 ps of setup at
+far tile's clock pin at 197.9 ps plus its insertion). Even so, the top
+takes 682 ps from its clock to the far tile's ``ctl_shift[0]``, against a
+budget of 300 ps, through three long nets of 77, 83 and 122 ps of wire
+delay between repair buffers. The corrected view then asks 163 ps of setup at
 that pin, where the old view, without OCV in its checks, asked about 26 ps
 less. So stage R was never as close as the old views said. Flat timing
 reads -86.9 ps there, 19 ps kinder than the view, because the view takes

@@ -2,16 +2,16 @@ array-route-6: both levels from a clean checkout by make signoff
 =================================================================
 
 Run ``array-route-6`` is ``make signoff`` in a fresh clone of the
-repository with an empty build folder, at eight threads a flow run. It
+repository with an empty build folder, at eight threads for each flow run. It
 started at commit 18c5a28. The clone was brought to 72fdfd3 before its ECO
-stage began and to 1d8497a before its top's GDS stage and sign-off; every
+stage began and to 1d8497a before its top's GDS stage and sign-off. Every
 stage before the ECO has the same inputs at the three commits, and
 ``flow/run_stage.sh`` keys each stage on its inputs' content. The tile's
 flow, sign-off and the top's flow to its routed database took from 10:11
 to 13:25, the ECO stage and GDS 30 minutes, the top's sign-off 71 minutes
 (DRC 4,050 s of it).
 
-The run reproduced the working build: the tile's figures equal
+The run reproduced the working build. The tile's figures equal
 ``tile-route-4``'s to the last digit, and the top's global route ended with
 121,534 vias as ``array-route-5``'s did.
 
@@ -36,7 +36,7 @@ compute inputs and routed 55 nets with 0 markers. Sign-off::
     OPEN  record       0 of 1 items passed, 0 s
     SIGNOFF OPEN cbfp_array (not signed off): 27 passed; open: routing, drc, record; not applicable: frozen, antenna, rebuilt, faults
 
-Every other check passed: setup +5.0 ps and hold +5.4 ps at every corner
+Every other check passed, with setup +5.0 ps and hold +5.4 ps at every corner
 in both modes, no pin over a slew limit, port skew 32.2 ps, clock slew
 53.2 ps, IR 1.02% on the top's grid, power 134.25 mW, LVS clean. The one
 item, open in ``signoff/pending`` for this run, is the corner spacing
@@ -47,8 +47,8 @@ Project checks
 --------------
 
 The ten steps of ``make signoff`` ended ``10 passed, 0 failed`` (the
-top's sign-off step counts as passed, since an OPEN verdict exits 0; its
-verdict is the one above)::
+top's sign-off step counts as passed because an OPEN verdict exits 0, and
+its verdict is the one above)::
 
     SCAN PASS                                   (tile, 4 chains)
     SCAN PASS                                   (top, 21 chains)
@@ -69,7 +69,7 @@ verdict is the one above)::
     pass: SLVT share 2.1% of 14495 logic cells, at most 28%
 
 Flat hold at FF, which missed by 5.9 ps on four input ports in
-``array-route-5``, passes: the ECO stage's extra 20 ps at the compute
+``array-route-5``, passes. The ECO stage's extra 20 ps at the compute
 inputs took the worst of them (``op_code[2]``) out of the list, and the
 worst path is now a tile-to-top lane count at +7.6 ps beside the +5.4 ps
 of an internal path.

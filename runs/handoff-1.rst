@@ -10,10 +10,10 @@ The read-back ended::
     HANDOFF READBACK FAIL: 3 of 52 checks failed
 
 Every file is present and each view reads back. OpenROAD reads the LEF
-and Liberty of both levels without a warning, the pins of the LEF, both
-Liberty views and the netlist agree (717 and 1,692 signal pins), KLayout
+and Liberty of both levels without a warning, and the pins of the LEF, both
+Liberty views and the netlist agree (717 and 1,692 signal pins). KLayout
 finds each GDS's top cell with the LEF's size (71.442 x 68.04 and 347.274 x
-317.52 um) and its metals, the pin-order files follow the LEF, and the
+317.52 um) and its metals. The pin-order files follow the LEF, and the
 chain descriptions hold 4 chains of 2,222 flops and 21 chains of 37,794.
 
 The tile's SS view reproduces its port timing in the netlist with SPEF to

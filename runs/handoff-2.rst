@@ -2,19 +2,19 @@ handoff-2: views of tile-route-4 and array-route-5
 ==================================================
 
 ``make handoff HANDOFF_BUILD=`` wrote the views of both levels from the
-databases in the working build, the tile's from ``tile-route-4`` (signed
-off) and the top's from ``array-route-5`` after its ECO stage (not signed
-off: its wiring fails the routing rules and DRC, see
-``runs/array-route-5.rst``), and read each back::
+databases in the working build and read each back. The tile's came from
+``tile-route-4`` (signed off) and the top's from ``array-route-5`` after
+its ECO stage, which is not signed off because its wiring fails the routing
+rules and DRC (see ``runs/array-route-5.rst``). The read-back ended::
 
     HANDOFF READBACK FAIL: 2 of 52 checks failed
 
-Every file is present, the LEF and Liberty of both levels read in OpenROAD
-without warnings, and each of the sixteen OpenSTA figures (setup and hold,
-two modes, two corners, two levels) from the netlist, SPEF and SDC equals
-the routed database's, for example the top's setup at SS at +5.14 ps and
-hold at FF at +5.42 ps. The three failures of ``handoff-1``, on about 1 ps
-of the top's figures, are gone.
+Every file is present, and the LEF and Liberty of both levels read in
+OpenROAD without warnings. Each of the sixteen OpenSTA figures (setup and
+hold, two modes, two corners, two levels) from the netlist, SPEF and SDC
+equals the routed database's, for example the top's setup at SS at +5.14 ps
+and hold at FF at +5.42 ps. The three failures of ``handoff-1``, on about 1
+ps of the top's figures, are gone.
 
 The two failures are the tile's SS view at its feedthrough inputs:
 

@@ -13,8 +13,9 @@ all      28 of 30  26      2
 control  16 of 20  14      4
 =======  ========  ======  ========
 
-Six survive, the same six as in the run before. We looked at each and found
-no test that can tell it apart, so each is listed here with the reason.
+Six survive, the same six as in the run before. Each was read against the
+bench, which has no test that can tell it apart, so each is listed here
+with the reason.
 
 =====  ==========================================================  ==================================================
 Draw   Mutant                                                      Why no test catches it

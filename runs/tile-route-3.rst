@@ -1,5 +1,5 @@
 tile-route-3: the tile at its fixed outline
-==========================================
+===========================================
 
 Run ``tile-route-3`` rebuilt the tile from synthesis in the working build
 with the changes of this round: the outline fixed at 71.442 x 68.040 um

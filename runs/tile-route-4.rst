@@ -5,7 +5,7 @@ Run ``tile-route-4`` rebuilt the tile from synthesis in the working build
 (flow at commit d98bd9e) with one change against ``tile-route-3``: the
 tile's SDC closes the inputs for hold at a 5 ps edge with no driver delay
 (``set_input_transition -min``), and for setup at the 120 ps budget as
-before (``-max``). The flow ran at eight threads; detailed routing took
+before (``-max``). The flow ran at eight threads, and detailed routing took
 42 minutes and ended with 0 violations. ``signoff run
 signoff/cbfp_tile.toml --record`` then gave::
 
@@ -14,7 +14,7 @@ signoff/cbfp_tile.toml --record`` then gave::
 and wrote the tile's figures to ``runs/signoff.csv``. A first run without
 ``--record``, on the same database, failed only on the pending row for
 hold, under which nothing failed any more, and on the record of
-``tile-route-2``; both rows are gone from ``signoff/pending``.
+``tile-route-2``. Both rows are gone from ``signoff/pending``.
 
 ==============================  ================  ================
 Figure (signoff, SS unless      tile-route-3      tile-route-4
@@ -47,5 +47,5 @@ The shift simulation of the routed netlist passes on its four chains of
 555, 556, 555 and 556 flops (``make tile-scan-check``, SCAN PASS).
 
 The routed picture (``runs/cbfp_tile_routed.png``) still shows the east
-part of the tile's upper half without cells, as in ``tile-route-3``; the
-placer leaves it so at 57% and it was not worked on.
+part of the tile's upper half without cells, as in ``tile-route-3``. The
+placer leaves it so at 57%, and it was not worked on.
