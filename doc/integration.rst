@@ -258,8 +258,8 @@ data.
 Each timing view is written by ``write_timing_model`` in a session with
 only its corner's libraries and that corner's SPEF, from the functional
 constraints without the driving cells and with ``scan_en`` free, so the
-shift arcs are in the view too. The model leaves two things out that are
-put back before the view is written:
+shift arcs are in the view too. The model leaves three things out that
+are put back before the view is written:
 
 * OCV in the setup and hold checks. ``write_timing_model`` sets the derates
   aside, and the core's own derate scales only delay arcs, so each check is
@@ -269,6 +269,13 @@ put back before the view is written:
   ``scan_en`` against ``hclk``.
 * The supply pins, which the model lists as plain inputs, become
   ``pg_pin`` groups at the corner's voltage.
+* The input transition of the tile's feedthrough arcs. The model tables a
+  combinational arc over the load alone, at the budget's 120 ps, which made
+  a feedthrough's early path about 20 ps slower than the netlist's
+  (``handoff-3``). The tile's model is written a second time at the SDC's
+  sharp 5 ps edge, and each feedthrough arc carries both rows, indexed by
+  the input transition (``flow/handoff/slew_tables.tcl``). The view then
+  matches the netlist within 2.6 ps at both ends (``handoff-4``).
 
 What the views still leave out:
 
@@ -276,8 +283,8 @@ What the views still leave out:
   transition in the SDC. For the tile that is the budget that the views
   also carry as ``max_transition`` (see Input transition). The block's SDC
   sets none without its driving cells, so its checks hold for a sharp edge.
-* The early paths. Clock-to-output and feedthrough arcs carry the latest
-  path only, so hold at the core level sees outputs later than they are:
+* The early paths. Clock-to-output arcs carry the latest path only, so
+  hold at the core level sees register outputs later than they are:
   ``south_res[0]`` of the tile leaves at 347 ps at the earliest in its
   netlist and at 572 ps in the view (SS, ``tile-route-2``). Hold across a
   level boundary is judged by flat timing.

@@ -89,6 +89,22 @@ write_timing_model -scene $corner -library_name ${design}_$corner $liberty
 source $::env(PROJECT_DIR)/flow/lib/timing_view.tcl
 correct_timing_view $liberty
 
+# feedthrough arcs at both input transitions
+#
+# write_timing_model tables a combinational arc over the load alone, at the
+# budget's input transition, so a feedthrough's early path through the
+# tile's SS view came out about 20 ps late (handoff-3). The model is written
+# once more at the SDC's sharp transition, and each combinational arc keeps
+# both rows, indexed by input transition.
+if {[info exists ::input_transition_sharp]} {
+  source $::env(PROJECT_DIR)/flow/handoff/slew_tables.tcl
+  set_input_transition $::input_transition_sharp [all_inputs -no_clocks]
+  set sharp_liberty $views/${design}_${corner}_sharp.lib
+  write_timing_model -scene $corner -library_name ${design}_$corner $sharp_liberty
+  add_transition_index $liberty $sharp_liberty $::input_transition_sharp $::input_transition_budget
+  file delete $sharp_liberty
+}
+
 # The abstract, the netlist and the pin order do not depend on the corner.
 if {$corner eq "slow"} {
   # Each layer that the level draws on is blocked over the extent of its
