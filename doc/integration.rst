@@ -331,25 +331,26 @@ scan chains             ports, clock and length of each chain; every flop a scan
 Open items
 ----------
 
-Both levels pass sign-off: the tile in a clean checkout's ``make signoff``
-(``array-route-6``, SIGNOFF PASS, and PASS with ``--release`` in
-``tile-route-4``), the top in the working build (``array-eco-6``, SIGNOFF
-PASS with ``--record`` and with ``--release``). The views come from those databases
-(``runs/handoff-3.rst``).
-
-=====================================  ==============================================  =========  ==============
-Item                                   Figure                                          Limit      Run
-=====================================  ==============================================  =========  ==============
-top from a clean checkout              SIGNOFF OPEN: 1 corner spacing on M3 with the   PASS       array-route-6
-                                       ECO stage before commit f7e1571
-tile SS view, feedthrough inputs       earliest arrival allowed about 20 ps earlier    equal      handoff-3
-                                       than the netlist's (``north_res``,
-                                       ``south_a`` slots 1 to 3)
-=====================================  ==============================================  =========  ==============
-
+Both levels are signed off from one clean checkout's ``make signoff``
+(``runs/array-route-7.rst``): SIGNOFF PASS at the tile and at the top,
+and PASS again with ``--release`` at each. The views come from those
+databases (``runs/handoff-5.rst``), and every read-back check passes.
 Setup at SS (+5.0 ps), hold (+5.4 ps), port skew (32.2 ps), clock slew
-(53.2 ps), IR, routing, DRC and LVS pass on the top's signed-off database.
-Flat timing passes setup at SS (+10.8 ps; +30.3 ps top to tile, +98.6 ps
-tile to top) and hold at FF (+5.4 ps; +7.6 ps tile to top), and the skew
-over all flops is 86.5 ps at SS and 64.7 ps at FF, on ``array-route-6``'s
-database, whose cells and timing equal the signed-off one's.
+(53.2 ps), IR, routing, DRC and LVS pass at the top. Flat timing passes
+setup at SS (+10.8 ps; +30.3 ps top to tile, +98.6 ps tile to top) and
+hold at FF (+5.4 ps; +7.6 ps tile to top), and the skew over all flops is
+86.5 ps at SS and 64.7 ps at FF.
+
+Nothing is open against a limit. These are worth knowing at integration:
+
+=======================================  ============================================  ==============
+Item                                     Figure                                        Run
+=======================================  ============================================  ==============
+smallest hold margin of the block        +4.9 ps, shift mode at FF (OpenSTA on the     handoff-5
+                                         hand-off SPEF)
+register outputs in the timing views     latest clock-to-output path only, so early    handoff-5
+                                         arrivals read late (``south_res`` slot 0 of
+                                         the tile by 221 to 265 ps at SS)
+top's DRC                                the deck's sample of the die's 10 um          array-route-7
+                                         windows (224 of 1,120)
+=======================================  ============================================  ==============

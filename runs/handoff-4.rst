@@ -37,7 +37,7 @@ allowed (worst bit, view minus netlist)
 
 Every other figure of ``handoff-3`` is unchanged, the sixteen OpenSTA
 figures included. The latest arrivals through the feedthroughs still agree
-within 3.3 ps, since their row is the model's own. An edge between 5 and
+within 3.4 ps, since their row is the model's own. An edge between 5 and
 120 ps is interpolated between the two rows, which was not compared here.
 Register outputs keep their latest path only (``lane_sat``,
 ``south_res`` slot 0), which the read-back notes without judging.

@@ -27,15 +27,24 @@ array-route-5       cbfp_array  sign-off     +5.1        0          +5.4      0 
 array-route-6       cbfp_tile   sign-off     +18.7       0          +10.5     0         0      clean, PASS
 array-route-6       cbfp_array  sign-off     +5.0        0          +5.4      0         0      clean, 1 open
 array-eco-6         cbfp_array  sign-off     +5.0        0          +5.4      0         0      PASS, recorded
+array-route-7       cbfp_tile   sign-off     +18.7       0          +10.5     0         0      clean, PASS
+array-route-7       cbfp_array  sign-off     +5.0        0          +5.4      0         0      clean, PASS
 ==================  ==========  ===========  ==========  =========  ========  ========  =====  =================
 
-"id." marks hold with ideal clocks. Records: ``trial-synthesis.rst``,
-``placement.rst``, ``placed-loop-paths.rst``, ``trial-tile-route.rst``, ``tile-route-1.rst``, ``tile-route-2.rst``, ``array-route-1.rst``, ``array-route-2.rst`` (both levels from a clean
-checkout by ``make signoff``, with the trials at the clock tree and global
-route before it), ``array-route-3.rst``, ``tile-scan-order-trial.rst``,
-``tile-outline-trial.rst``, ``array-clock-trial.rst``, ``tile-route-3.rst``,
-``array-copy-trial.rst``, ``tile-route-4.rst``,
-``array-route-5.rst``, ``handoff-2.rst``, ``array-eco-5.rst``,
-``array-route-6.rst`` (both levels from a clean checkout by ``make
-signoff``), ``array-eco-6.rst``, ``handoff-3.rst``,
-``array-route-4.rst``, ``mutants.rst``.
+"id." marks hold with ideal clocks.
+
+Records: ``trial-synthesis.rst``,
+``placement.rst``, ``placed-loop-paths.rst``, ``trial-tile-route.rst``,
+``tile-route-1.rst``, ``tile-route-2.rst``, ``array-route-1.rst``,
+``array-route-2.rst`` (both levels from a clean checkout by ``make
+signoff``, with the trials at the clock tree and global route before it),
+``array-route-3.rst``, ``tile-scan-order-trial.rst``,
+``tile-outline-trial.rst``, ``array-clock-trial.rst``,
+``tile-route-3.rst``, ``array-route-4.rst``, ``array-copy-trial.rst``,
+``tile-route-4.rst``, ``array-route-5.rst``, ``handoff-1.rst``,
+``handoff-2.rst``, ``array-eco-trial.rst``, ``array-eco-5.rst``,
+``array-route-6.rst`` (both levels from a clean checkout), ``array-eco-6.rst``,
+``handoff-3.rst``, ``handoff-4.rst``, ``array-route-7.rst`` (both levels
+signed off from a clean checkout), ``handoff-5.rst`` and
+``release-1.0.rst``. ``mutants.rst`` lists the mutants that survive the
+bench.

@@ -12,75 +12,68 @@ the top level `cbfp_array`.
 
 The routed top, M2 to M6 over the cells: 16 tiles in a 4x4 array, the
 control column west of it and the port and result registers in the south
-strip (run `array-eco-6`). The routed tile is in
-`runs/cbfp_tile_routed.png` (run `tile-route-4`).
+strip. The picture is of `array-eco-6`, whose final DEF `array-route-7`
+repeats exactly. The routed tile is in `runs/cbfp_tile_routed.png`
+(`tile-route-4`, the same database as `array-route-7`'s tile).
 
-## Status
+## Release 1.0
 
-The figures below come from two runs. `array-route-6` is a clean
-checkout's `make signoff` (started at commit 18c5a28, at 72fdfd3 for the
-top's ECO stage and at 1d8497a for its sign-off; the earlier stages have
-the same inputs at all three). `array-eco-6` is the ECO stage of commit
-f7e1571, which holds untouched wiring as routing obstructions, run in the
-working build on the same routed top (`array-route-5`'s, equal to
-`array-route-6`'s). Records: `runs/array-route-6.rst`, `runs/array-eco-5.rst`,
-`runs/array-eco-6.rst`.
+This commit is release 1.0 (`runs/release-1.0.rst`). Both levels are
+signed off. One `make signoff` from a clean checkout of commit 1559350
+(run `array-route-7`) built both levels to GDS, the top through its ECO
+stage, and gave SIGNOFF PASS at `cbfp_tile` (28 checks) and at
+`cbfp_array` (30 checks), and every project check passed, in 4 hours 52
+minutes at eight threads (`runs/array-route-7.rst`). `signoff run
+--release` then gave SIGNOFF PASS at both levels on the same databases.
+The commits after 1559350 change the documents, the run records and the
+hand-off scripts, none of which `make signoff` reads, so this commit builds
+the same databases.
 
-**cbfp_tile: signed off.** In `array-route-6` it reproduced `tile-route-4`
-to the last digit and gave SIGNOFF PASS with 28 checks passed: setup +18.7
-ps at SS, hold +10.5 ps at FF, IR 0.31%, 7.78 mW, 57.3% on its fixed
-outline of 71.442 x 68.040 um, DRC and LVS clean. `--record` and
-`--release` gave SIGNOFF PASS in `tile-route-4`.
-
-**cbfp_array: signed off in the working build (SIGNOFF PASS, with
-`--record` and with `--release`), not yet from a clean checkout.**
-`signoff run --record` on `array-eco-6` gave SIGNOFF PASS with 29 checks
-passed (routing, DRC and LVS clean; setup +5.0 ps and hold +5.4
-ps at every corner in both modes; port skew 32.2 ps; clock slew 53.2 ps;
-IR 1.02%; 134.25 mW) and wrote the top's row of `runs/signoff.csv`;
-`signoff run --release` on the same database then gave SIGNOFF PASS with
-30 checks passed, its figures matching the record. In the clean
-checkout's `array-route-6` the top gave SIGNOFF OPEN with 27 checks passed
-and one corner spacing on M3 open in routing and DRC: its ECO stage still
-held wiring as special-net wiring, against which the router does not
-check corner spacing. That `make signoff` ended with 10 steps passed and
-0 failed, its top sign-off step counting the OPEN verdict as passed: both
-shift simulations (4 and 21 chains), the four-state reset simulation, flat
-timing (setup +10.8 ps at SS, hold +5.4 ps at FF), IR over both levels
-(1.33% VDD, 1.17% VSS), the skew over all flops (86.5 ps at SS, 64.7 ps at
-FF), the final targets and the CI flow. The same project checks, run
-again on `array-eco-6`'s databases, passed with the same figures. `make ci`
-passed on commit 7d3f754 from a clean clone with an empty HOME. `make handoff` wrote
-the views of `tile-route-4` and `array-eco-6` with 2 of 52 read-back
-checks failing (`runs/handoff-3.rst`).
-
-| target | limit | measured | run | state |
+| target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps | tile +18.7 ps; top +5.0 ps | array-route-6, array-eco-6 | met |
-| hold | 0 ps | tile +10.5 ps; top +5.4 ps, both at FF | array-route-6, array-eco-6 | met |
-| flat timing across the tiles | 0 ps | setup +10.8 ps at SS (+30.3 top to tile, +98.6 tile to top); hold +5.4 ps at FF (+7.6 tile to top, +34.7 top to tile) | array-route-6, `make flat-timing` | met |
-| skew over all flops of both levels | 100 ps | 86.5 ps at SS, 64.7 ps at FF | array-route-6, `make array-skew` | met |
-| tile utilization | 57% | 57.3% routed | array-route-6, `make final-targets` | met |
-| tile outline | 1.05:1, 5,020 um2 | 71.442 x 68.040 um (1.050:1), 4,860.9 um2 | array-route-6 | met |
-| array outline | 114,000 um2 | 347.274 x 317.520 um, 110,266 um2 | array-eco-6 | met |
-| channels | 10 um | 9.774 and 9.720 um | array-route-6 | met |
-| throughput | 1 operation per cycle | 1.0 | bench `test=workload` | met |
-| drain latency | 12 cycles | 12 at worst, 7 without a hazard | bench | met |
-| results bit-exact against the model | every bit | bench and gate simulation pass at both levels | array-route-6, array-eco-6 | met |
-| SLVT share | 28% | tile 0.5%, top 2.1% | array-route-6, `make final-targets` | met |
-| static IR drop | 0.5% tile, 2% with the top | tile 0.31%; top 1.02%; both 1.33% VDD, 1.17% VSS | array-route-6, `make ir-total` | met |
-| DRC, LVS | clean | tile clean; top clean | array-route-6, array-eco-6 | met |
-| slew, clock slew, port skew | 320 ps (120 ps at tile inputs), 60 ps, 5% | no pin over its limit; clock slew 53.2 ps; port skew 32.2 ps | array-eco-6 | met |
-| routing rules after the ECO | 0 | 0 (1 corner spacing in array-route-6's older stage) | array-eco-6 | met |
-| power | reported | tile 7.78 mW, top 134.25 mW with its 16 tiles | array-route-6, array-eco-6 | reported |
+| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps, 30 ps uncertainty | tile +18.7 ps; top +5.0 ps, every mode | array-route-7 at 1559350 | met |
+| fabric clock `hclk` and scan shift | 500 MHz; 200 MHz | in the slack above; shift setup +445.2 ps at SS | array-route-7 at 1559350; handoff-5 at f5e09f7 | met |
+| hold, 8 ps uncertainty | 0 ps | tile +10.5 ps; top +5.4 ps, both at FF | array-route-7 at 1559350 | met |
+| flat timing across the tiles | 0 ps | setup +10.8 ps at SS (+30.3 top to tile, +98.6 tile to top); hold +5.4 ps at FF (+7.6 tile to top) | array-route-7 at 1559350, `make flat-timing` | met |
+| skew over all flops of both levels | 100 ps | 86.5 ps at SS, 64.7 ps at FF | array-route-7 at 1559350, `make array-skew` | met |
+| port skew, clock slew | 5% of the period, 60 ps | 32.2 ps; 53.2 ps | array-route-7 at 1559350 | met |
+| slew | 320 ps, 120 ps at tile inputs | no pin over its limit | array-route-7 at 1559350 | met |
+| tile utilization | 57% | 57.3% routed | array-route-7 at 1559350, `make final-targets` | met |
+| tile outline | 1.05:1, 5,020 um2 | 71.442 x 68.040 um (1.050:1), 4,860.9 um2 | array-route-7 at 1559350 | met |
+| array outline | 114,000 um2 | 347.274 x 317.520 um, 110,266 um2 | array-route-7 at 1559350 | met |
+| channels between tiles | 10 um | 9.774 and 9.720 um | array-route-7 at 1559350 | met |
+| SLVT share | 28% | tile 0.5%, top 2.1% | array-route-7 at 1559350, `make final-targets` | met |
+| static IR drop | 0.5% tile, 2% with the top | tile 0.31%; top 1.02%; both 1.33% VDD, 1.17% VSS | array-route-7 at 1559350, `make ir-total` | met |
+| DRC, LVS, routing rules | clean | both levels clean (the top's DRC on the deck's sample of 224 of its 1,120 windows) | array-route-7 at 1559350 | met |
+| throughput | 1 operation per cycle | 1.0 | bench `test=workload`, array-route-7 at 1559350 | met |
+| drain latency | 12 cycles | 12 at worst, 7 without a hazard | bench, array-route-7 at 1559350 | met |
+| results bit-exact against the model | every bit | bench and gate simulation pass at both levels | array-route-7 at 1559350 | met |
+| scan | every chain shifts | 4 tile chains, 21 top chains, each shifted through | array-route-7 at 1559350, `make array-scan-shift` | met |
+| power | reported | tile 7.78 mW, top 134.25 mW with its 16 tiles | array-route-7 at 1559350 | reported |
 
-Open: a clean checkout's `make
-signoff` at f7e1571 or later, which would sign the top off from a clean
-checkout; the tile's SS
-view at its feedthrough inputs, which lets them arrive about 20 ps earlier
-than the netlist allows (`runs/handoff-3.rst`). Release 1.0 is not made.
+Closed: every target above, SIGNOFF PASS at both levels from one clean
+checkout, `signoff run --release` at both levels, and the hand-off views of
+the signed-off databases with all 52 read-back checks passing
+(`runs/handoff-5.rst`). `make ci` on this commit is recorded in
+`runs/release-1.0.rst`.
 
-## Building and testing
+Open, none of which a target or sign-off check fails on:
+
+- Hold in shift mode at FF is the top's smallest margin, +4.9 ps in
+  OpenSTA on the hand-off SPEF (`handoff-5`).
+- The tile's and block's timing views carry the latest clock-to-output
+  path only, so a core-level hold check sees register outputs later than
+  they are. Hold across a level boundary is judged by flat timing
+  (`doc/integration.rst`).
+- `write_spef` leaves the slash unescaped in the names of nets that repair
+  cloned from hierarchical ones. The hand-off SPEF escapes them, but the
+  flow's own sessions on the hierarchical database still drop their
+  parasitics (STA-1650 warnings in the ECO and hand-off sessions).
+- `signoff` refuses `--release` together with `--record`, so the two run
+  separately.
+- The upper east part of the tile stays free of cells
+  (`runs/cbfp_tile_routed.png`).
+
 ## Building and testing
 
 The test command, which `.ci/run` calls:
@@ -98,7 +91,7 @@ It takes about 20 minutes. Other targets:
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make array-place` | a level through placement |
 | `make early` | `signoff run --early` at both levels |
-| `make signoff` | both levels to GDS, the top through its ECO stage (`array-eco`), `signoff run` at each, then the project's own checks (about four hours from a clean checkout at four threads; the flow now runs at eight) |
+| `make signoff` | both levels to GDS, the top through its ECO stage (`array-eco`), `signoff run` at each, then the project's own checks (4 hours 52 minutes from a clean checkout at eight threads in `array-route-7`) |
 | `make ir-total`, `make final-targets`, `make flat-timing`, `make array-skew` | the project's own sign-off checks, one at a time |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order and scan chains of both levels, each read back by the tool that integration uses (`make handoff-check`) |
 
