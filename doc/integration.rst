@@ -352,5 +352,6 @@ register outputs in the timing views     latest clock-to-output path only, so ea
                                          arrivals read late (``south_res`` slot 0 of
                                          the tile by 221 to 265 ps at SS)
 top's DRC                                the deck's sample of the die's 10 um          array-route-7
-                                         windows (224 of 1,120)
+                                         windows (two draws of 224 of 1,120,
+                                         both clean)
 =======================================  ============================================  ==============

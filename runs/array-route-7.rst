@@ -58,6 +58,14 @@ top power                       134.25 mW           134.25 mW
 
 The deck's DRC at the top is a sample. It ran on 224 of the die's 1,120
 windows of 10 um in this run, and the release run drew the same ones.
+Another draw on the same database (``signoff run --only drc --seed 2``, a
+run of its own) passed too::
+
+    PASS  drc          3 of 3 items passed, 4044 s
+            note: the deck ran on 224 of the die's 1120 windows; --seed draws others
+
+How far the two draws overlap was not measured, so at most 448 of the
+1,120 windows have been checked.
 
 Project checks
 --------------

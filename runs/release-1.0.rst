@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``cbfp_array`` and its tile ``cbfp_tile`` is the commit that
-adds this record. Both levels are signed off. One ``make signoff`` from a
+Release 1.0 of ``cbfp_array`` and its tile ``cbfp_tile`` is commit b0e39d1,
+which added this record. Both levels are signed off. One ``make signoff`` from a
 clean checkout of commit 1559350 (``array-route-7``) gave SIGNOFF PASS at
 both levels, and every project check passed. The commits after 1559350
 change documents, run records and the hand-off scripts only, none of which
@@ -35,7 +35,13 @@ final targets                      tile 57.3% at 1.0500:1, SLVT 0.5% tile and 2.
 CI flow                            tile placed and held to the floorplan and scan targets
 =================================  ==========================================================
 
-``make ci`` on this commit is recorded in the commit that follows it.
+``make ci`` passed on b0e39d1 from a fresh clone with an empty HOME
+(``env -i HOME=<empty> .ci/run``), in 23 minutes beside another sign-off
+run::
+
+    == model-check      17 passed, 0 failed
+    == function, four-state, ci-flow, early
+    5 passed, 0 failed
 
 Open at release, none of which a target or a sign-off check fails on:
 
@@ -49,4 +55,4 @@ Open at release, none of which a target or a sign-off check fails on:
   flow's own sessions still drop their parasitics (STA-1650 warnings).
 - ``signoff`` refuses ``--release`` together with ``--record``, so the two
   ran separately.
-- The top's DRC is a sample of the die's windows (224 of 1,120 in both runs).
+- The top's DRC is a sample of the die's windows (two draws of 224 of 1,120 windows, both clean, with an overlap that was not measured).

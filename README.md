@@ -18,7 +18,7 @@ repeats exactly. The routed tile is in `runs/cbfp_tile_routed.png`
 
 ## Release 1.0
 
-This commit is release 1.0 (`runs/release-1.0.rst`). Both levels are
+Release 1.0 is commit b0e39d1 (`runs/release-1.0.rst`). Both levels are
 signed off. One `make signoff` from a clean checkout of commit 1559350
 (run `array-route-7`) built both levels to GDS, the top through its ECO
 stage, and gave SIGNOFF PASS at `cbfp_tile` (28 checks) and at
@@ -26,8 +26,8 @@ stage, and gave SIGNOFF PASS at `cbfp_tile` (28 checks) and at
 minutes at eight threads (`runs/array-route-7.rst`). `signoff run
 --release` then gave SIGNOFF PASS at both levels on the same databases.
 The commits after 1559350 change the documents, the run records and the
-hand-off scripts, none of which `make signoff` reads, so this commit builds
-the same databases.
+hand-off scripts, none of which `make signoff` reads, so the release and
+every later commit so far build the same databases.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -44,7 +44,7 @@ the same databases.
 | channels between tiles | 10 um | 9.774 and 9.720 um | array-route-7 at 1559350 | met |
 | SLVT share | 28% | tile 0.5%, top 2.1% | array-route-7 at 1559350, `make final-targets` | met |
 | static IR drop | 0.5% tile, 2% with the top | tile 0.31%; top 1.02%; both 1.33% VDD, 1.17% VSS | array-route-7 at 1559350, `make ir-total` | met |
-| DRC, LVS, routing rules | clean | both levels clean (the top's DRC on the deck's sample of 224 of its 1,120 windows) | array-route-7 at 1559350 | met |
+| DRC, LVS, routing rules | clean | both levels clean (the top's DRC on two of the deck's samples of 224 of its 1,120 windows, the second with `--seed 2`) | array-route-7 at 1559350 | met |
 | throughput | 1 operation per cycle | 1.0 | bench `test=workload`, array-route-7 at 1559350 | met |
 | drain latency | 12 cycles | 12 at worst, 7 without a hazard | bench, array-route-7 at 1559350 | met |
 | results bit-exact against the model | every bit | bench and gate simulation pass at both levels | array-route-7 at 1559350 | met |
@@ -54,8 +54,7 @@ the same databases.
 Closed: every target above, SIGNOFF PASS at both levels from one clean
 checkout, `signoff run --release` at both levels, and the hand-off views of
 the signed-off databases with all 52 read-back checks passing
-(`runs/handoff-5.rst`). `make ci` on this commit is recorded in
-`runs/release-1.0.rst`.
+(`runs/handoff-5.rst`). `make ci` passed on b0e39d1 (`runs/release-1.0.rst`).
 
 Open, none of which a target or sign-off check fails on:
 
