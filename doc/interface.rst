@@ -103,6 +103,20 @@ clear against an operation in P                            the order is free, an
                                                            before or after the clear
 ``core_stall`` against ``op_valid``                        ``op_ready`` is already low in the cycle before
                                                            a held edge, so nothing is lost or doubled
+counter clear against a counter event in the same cycle    the clear wins. The counter is 0 after that
+                                                           ``clk`` edge, and the event is not counted.
+counter write, then a read of a counter                    the read crosses after the write's handshake
+                                                           has ended and returns the events counted since
+                                                           the clear
+counter write against ``rst_n``                            the write gets ERROR while the compute domain
+                                                           is in reset as the fabric sees it. The counters
+                                                           are 0 after the reset, whether the clear landed
+                                                           before it, at the same edge or not at all.
+``hresetn`` while a counter write is in wait states        the bus access is dropped, as for ``CONTROL``.
+                                                           A write that had already crossed still clears
+                                                           the counters.
+transfer offered while a counter write is in wait states   AHB-Lite holds it with ``hreadyout`` low, as
+                                                           for any access that crosses
 =========================================================  ================================================
 
 Ports of cbfp_tile
@@ -155,39 +169,52 @@ Configuration registers
 The slave takes 32-bit accesses (``hsize`` 2) to word-aligned addresses.
 Any other size or alignment, and any address not listed, gets an ERROR
 response and changes nothing. IDLE and BUSY transfers get an OKAY with no
-wait state.
+wait state. The map below is revision 0x02.
 
 =======  =============  ====  ===========================================  ==========
 Address  Name           Kind  Fields                                       Reset
 =======  =============  ====  ===========================================  ==========
-0x000    ``ID``         RO    [31:16] 0xCBF0, [15:8] revision 0x01,        0xCBF001nn
+0x000    ``ID``         RO    [31:16] 0xCBF0, [15:8] revision 0x02,        0xCBF002nn
                               [7:0] ``ACCUMULATORS``
 0x004    ``CONTROL``    RW    [0] enable, [1] clear (write 1 to start,     0
                               reads 1 until the clear is done)
 0x008    ``STATUS``     RO    [0] busy (an operation in P, T1 to X2 or     0
                               Q), [1] held (the array is held this cycle)
-0x010    ``ISSUED``     RO    operations issued, drains included, no-ops   0
+0x010    ``ISSUED``     RW    operations issued, drains included, no-ops   0
                               excluded
-0x014    ``DRAINS``     RO    drains issued                                0
-0x018    ``HAZARDS``    RO    cycles in which P holds an operation that    0
+0x014    ``DRAINS``     RW    drains issued                                0
+0x018    ``HAZARDS``    RW    cycles in which P holds an operation that    0
                               the hazard rule keeps back, held cycles
                               excluded
-0x01C    ``STALLS``     RO    held cycles                                  0
-0x020    ``SATURATED``  RO    saturated result components                  0
+0x01C    ``STALLS``     RW    held cycles                                  0
+0x020    ``SATURATED``  RW    saturated result components                  0
 =======  =============  ====  ===========================================  ==========
 
-The counters are 32 bits and wrap. Every register but ``ID`` lives in the
-compute domain. The enable bit is held there only, and resets with
-``rst_n``. ``hresetn`` leaves it unchanged, and a read of ``CONTROL``
-fetches it. Clearing the enable bit stops new operations from being
-taken, and an operation already in P still issues. Writes to read-only
-registers never cross, so they get OKAY and change nothing, even during a
-compute reset. Bits of ``CONTROL`` above 1 are ignored and read as 0.
+Every register but ``ID`` lives in the compute domain. The enable bit is
+held there only, and resets with ``rst_n``. ``hresetn`` leaves it
+unchanged, and a read of ``CONTROL`` fetches it. Clearing the enable bit
+stops new operations from being taken, and an operation already in P still
+issues. Writes to ``ID`` and ``STATUS`` never cross, so they get OKAY and
+change nothing, even during a compute reset. Bits of ``CONTROL`` above 1
+are ignored and read as 0.
 
 An access to a compute-domain register crosses the clock boundary by a
 request and acknowledge handshake with the data held, and takes a few wait
-states (about eight ``hclk`` cycles). ``ID``, writes to read-only registers
-and ERROR responses stay in the fabric domain.
+states (about eight ``hclk`` cycles). A write to a counter crosses in the
+same way as a write to ``CONTROL``, with the same wait states, and gets
+ERROR while the compute domain is in reset as the fabric sees it (see
+Resets). ``ID``, writes to ``ID`` and ``STATUS``, and ERROR responses stay
+in the fabric domain.
+
+The counters are 32 bits and wrap. A write of any value to any of the five
+sets all five to 0 at the same ``clk`` edge, and its write data is not
+used. The five then count over one window, which keeps ratios between them
+exact (saturated components per drain, for example). They are cleared
+together because clearing them one at a time, at about eight ``hclk``
+cycles for each access, would start the first and the last window about
+64 ns, or 63 ``clk`` edges, apart. In revision 0x01 a write to a counter
+was dropped with OKAY, and the counters could be zeroed only by a compute
+reset, which also empties the array and clears the enable bit.
 
 An ERROR response has the usual two cycles, first ``hreadyout`` low with
 ``hresp`` high, then both high.

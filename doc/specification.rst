@@ -535,3 +535,49 @@ One change followed, for a failing path. Stage R missed setup by
 copy for each column (``rtl/cbfp_exponent.sv``, ``g_column``). The copies
 load the same value at the same edge as the register did, so no cycle of
 the design moves, and ``make function`` passed on the change.
+
+Counter clear ECO
+-----------------
+
+Register revision 0x02 lets software zero the five event counters without
+stopping the array. A write to any counter sets all five to 0 at one
+``clk`` edge, and ``ID`` reads revision 0x02. The interface gives the
+register map and what happens where the clear meets other requests. In
+revision 0x01 a write to a counter was dropped with OKAY, and the counters
+could be zeroed only by a compute reset, which also empties the array and
+clears the enable bit.
+
+The change is made as an ECO on release 1.0's routed top, so that the tile
+stays as released and the top changes only where its function does.
+``rtl/``, ``tb/``, the flow scripts and the constraints stay as in release
+1.0, and ``make`` still builds release 1.0. The change lives in
+``eco/counter_clear/rtl.patch`` and ``eco/counter_clear/tb.patch``, which
+``make counter-clear-sources`` applies to a copy under
+``build/counter_clear``. In the patched RTL, ``cbfp_ahb`` lets a counter
+write cross and returns revision 0x02, and ``cbfp_registers`` decodes the
+crossed write into one clear that zeroes the counters and opens their clock
+gates.
+
+We synthesize the patched top with the release's settings (flow variant
+``counter_clear``), and that netlist is the reference for the equivalence
+check at sign-off. ``flow/cbfp_array/counter_clear.tcl`` then edits release
+1.0's routed database, which is the final database of the ``eco`` variant,
+at these patch points only:
+
+- the reset term ahead of the counters' D inputs
+- the enable terms of the five counter clock gates
+- the two revision bits ahead of ``hrdata``
+- the crossing decode in ``cbfp_ahb``
+
+No flop is added or removed, so the scan chains stay as released. Synthesis
+names a flop by its inferred type, which changes with its reset or enable
+term. Registers are therefore paired between the two netlists by name with
+the cell-type suffix (such as ``$_SDFF_PN0_``) stripped. Unchanged cells
+are locked while the new gates are placed among the cells they connect to.
+Only the changed nets are routed again, together with any net whose M1 or
+M2 wiring runs over a new cell, and every other net is held as it was.
+
+The changed top signs off under ``signoff/cbfp_array_counter_clear.toml``
+(name ``cbfp_array-counter_clear``). It has the same limits as the released
+top and a ``[frozen]`` table that starts from release 1.0's final database
+and keeps its ports, pins, pin order, outline, clock tree and placement.

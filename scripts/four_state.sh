@@ -8,23 +8,33 @@ build=${FOUR_STATE_BUILD:-build/four_state}
 mkdir -p "$build"
 
 # sources
-# A file named on the command line replaces the listed RTL file of that name.
+# A file named on the command line replaces the bench or listed RTL file of
+# that name, and a name that replaces nothing stops the check.
 files=()
-for listed in $(python3 -c 'import json; print(" ".join(json.load(open("designs/cbfp_array.json"))["files"]))'); do
+used=()
+for listed in tb/four_state_tb.sv \
+    $(python3 -c 'import json; print(" ".join(json.load(open("designs/cbfp_array.json"))["files"]))'); do
   for replacement in "$@"; do
     if [ "$(basename "$replacement")" = "$(basename "$listed")" ]; then
       echo "using $replacement for $listed"
       listed=$replacement
+      used+=("$replacement")
     fi
   done
   files+=("$listed")
+done
+for replacement in "$@"; do
+  if [[ " ${used[*]} " != *" $replacement "* ]]; then
+    echo "FOUR STATE FAIL: $replacement replaces no source"
+    exit 1
+  fi
 done
 
 # build
 # Icarus reports every always_comb with a constant part-select as "sorry",
 # which only widens its sensitivity, so those lines stay in the log.
 if ! iverilog -g2012 -o "$build/four_state.vvp" -s four_state_tb \
-    tb/four_state_tb.sv "${files[@]}" tb/models/cbfp_icg_model.v > "$build/build.log" 2>&1; then
+    "${files[@]}" tb/models/cbfp_icg_model.v > "$build/build.log" 2>&1; then
   grep -v "sorry: constant selects" "$build/build.log"
   echo "FOUR STATE FAIL: build"
   exit 1

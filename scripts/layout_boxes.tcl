@@ -10,10 +10,14 @@ proc box_line {kind box} {
 
 puts $out "units [$block getDbUnitsPerMicron]"
 puts $out [box_line die [$block getDieArea]]
+# Instances whose names match HIGHLIGHT, a glob, stand out as changed.
+set highlight [expr {[info exists ::env(HIGHLIGHT)] ? $::env(HIGHLIGHT) : ""}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock]} {
+  if {$highlight ne "" && [string match $highlight [$inst getName]]} {
+    set kind changed
+  } elseif {[$master isBlock]} {
     set kind block
   } elseif {[$master getType] ne "CORE"} {
     set kind physical

@@ -16,6 +16,7 @@ KINDS = {
     "buffer": (6, 0x30a050, 0),
     "register": (7, 0xc03030, 0),
     "pin": (8, 0x000000, 0),
+    "changed": (9, 0xff00ff, 0),
 }
 
 
@@ -24,6 +25,8 @@ def main():
     parser.add_argument("boxes")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="the part to draw, in um")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -51,8 +54,12 @@ def main():
         properties.width = 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_fit()
-    box = top.dbbox()
+    if args.window:
+        box = db.DBox(*args.window)
+        view.zoom_box(box)
+    else:
+        view.zoom_fit()
+        box = top.dbbox()
     height = max(1, round(args.width * box.height() / box.width()))
     view.save_image(args.png_file, args.width, height)
 
