@@ -577,6 +577,22 @@ are locked while the new gates are placed among the cells they connect to.
 Only the changed nets are routed again, together with any net whose M1 or
 M2 wiring runs over a new cell, and every other net is held as it was.
 
+The edit is smaller than the plan's gate at every counter D pin. In the
+routed top each counter bit and each counter gate's enable takes the
+synchronous reset at a gate that drives nothing but that bit's or enable's
+own logic, so the stage masks those reset pins with the clear, five
+masking gates for 166 pins. The revision bits need no new gate, because
+the OR gate that sets bit 8 on an ID read and the AND gate that clears bit
+9 simply swap their flops and data inputs. With the decode of the clear
+and of the counter words in the slave, the change adds 11 gates. A reset
+pin on a gate that other logic shares would clear that logic too, so the
+stage stops if it finds one.
+
+The held wiring stands in the router as obstructions of the same shapes,
+the cuts of its vias included. With the metal alone, the first trial left
+one V3 cut spacing item between a new and a held via that only sign-off's
+routing check saw (``runs/counter-clear-1.rst``).
+
 The changed top signs off under ``signoff/cbfp_array_counter_clear.toml``
 (name ``cbfp_array-counter_clear``). It has the same limits as the released
 top and a ``[frozen]`` table that starts from release 1.0's final database

@@ -60,3 +60,22 @@ is 0 with the mutant or without it.
 Draw 10 first survived the original vectors, whose drains never put a
 single bit just above the quotient window. That led to the boundary sweep in
 ``extremes``, which puts such bits there at every ``t`` from -1 to 22.
+
+Counter clear ECO
+-----------------
+
+``counter-clear-2`` drew its mutants on the patched RTL
+(``signoff run signoff/cbfp_array_counter_clear.toml``, the same draw as
+``make counter-clear-function``) and passed with 27 of 30 and 17 of 20.
+Five of the six survivors are release 1.0's above, in unchanged code (5,
+99, 103, 94, and 11, which is draw 10's constant in ``align_imag`` of the
+same tile). The sixth is in the new logic.
+
+=====  ==========================================================  ==================================================
+Draw   Mutant                                                      Why no test catches it
+=====  ==========================================================  ==================================================
+9      ``counter_clear`` stuck at 1 in SATURATED's gate enable     The gate then opens every cycle. The counter adds
+       (``counting[i] || counter_clear``)                          an increment that is 0 whenever it does not count,
+                                                                   so its value never differs, and only power shows
+                                                                   the mutant.
+=====  ==========================================================  ==================================================

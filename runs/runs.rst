@@ -29,6 +29,8 @@ array-route-6       cbfp_array  sign-off     +5.0        0          +5.4      0 
 array-eco-6         cbfp_array  sign-off     +5.0        0          +5.4      0         0      PASS, recorded
 array-route-7       cbfp_tile   sign-off     +18.7       0          +10.5     0         0      clean, PASS
 array-route-7       cbfp_array  sign-off     +5.0        0          +5.4      0         0      clean, PASS
+counter-clear-1     cbfp_array  sign-off     n/a         n/a        n/a       n/a       0      FAIL: 1 V3 item
+counter-clear-2     cbfp_array  sign-off     +5.0        0          +5.3      n/a       0      PASS, recorded
 ==================  ==========  ===========  ==========  =========  ========  ========  =====  =================
 
 "id." marks hold with ideal clocks.
@@ -45,6 +47,7 @@ signoff``, with the trials at the clock tree and global route before it),
 ``handoff-2.rst``, ``array-eco-trial.rst``, ``array-eco-5.rst``,
 ``array-route-6.rst`` (both levels from a clean checkout), ``array-eco-6.rst``,
 ``handoff-3.rst``, ``handoff-4.rst``, ``array-route-7.rst`` (both levels
-signed off from a clean checkout), ``handoff-5.rst`` and
-``release-1.0.rst``. ``mutants.rst`` lists the mutants that survive the
+signed off from a clean checkout), ``handoff-5.rst``,
+``release-1.0.rst``, ``counter-clear-1.rst``, ``counter-clear-2.rst`` (the
+counter clear ECO on release 1.0's top) and ``handoff-6.rst``. ``mutants.rst`` lists the mutants that survive the
 bench.

@@ -191,7 +191,26 @@ scheme = "qualified"
 from = ["handshake.response_data"]
 reason = "held by the compute side while its acknowledge is high; the fabric side loads it only on the synchronized acknowledge"
 
-# The ECO's own targets
+# The ECO's own targets: no base cell moved, resized or removed, and no
+# more cells added or nets routed again than the first trials needed (11
+# gates in both; 51 nets in sign-off's count of counter-clear-2, 52 in the
+# stage's), with room for four nets.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 11
+
+[[goal]]
+figure = "nets_rerouted"
+max = 55
