@@ -1,10 +1,9 @@
 handoff-6: views of the changed top
 ===================================
 
-``make handoff`` at commit 62efe85 with the stage of the next commit
-(the via cuts held) wrote the views of the released tile and of the top
-after the counter clear ECO (``counter-clear-2``'s database) in the
-working build, in 19 minutes. The release's abstract and pin order were
+``make handoff`` at commit 62efe85 wrote the views of the released tile
+and of the top after the counter clear ECO (``counter-clear-2``'s
+database) in the working build, in 19 minutes. The release's abstract and pin order were
 written from release 1.0's final database in the same run and compared
 byte for byte::
 
