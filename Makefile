@@ -112,11 +112,12 @@ power-sources: array-floorplan
 
 # checks
 
-# Written through a temporary file, since builds side by side read them.
+# Written through a temporary file of this process's own, since builds
+# side by side write and read them.
 pins:
 	for level in cbfp_tile cbfp_array; do \
-	  $(PYTHON_EXE) pins/make_pins.py $$level > pins/$$level.pins.new || exit 1; \
-	  mv pins/$$level.pins.new pins/$$level.pins; \
+	  $(PYTHON_EXE) pins/make_pins.py $$level > pins/$$level.pins.$$$$ || exit 1; \
+	  mv pins/$$level.pins.$$$$ pins/$$level.pins; \
 	done
 
 ci-flow: tile-place
@@ -379,8 +380,8 @@ counter-clear-final-targets:
 
 array-scan-chains: array-scan
 	$(PYTHON_EXE) scripts/scan_chains_array.py $(tile_results)/cbfp_tile_scan_chains.txt \
-	  $(array_results)/cbfp_array_own_chains.txt > $(array_results)/cbfp_array_scan_chains.txt.new
-	mv $(array_results)/cbfp_array_scan_chains.txt.new $(array_results)/cbfp_array_scan_chains.txt
+	  $(array_results)/cbfp_array_own_chains.txt > $(array_results)/cbfp_array_scan_chains.txt.$$$$ \
+	  && mv $(array_results)/cbfp_array_scan_chains.txt.$$$$ $(array_results)/cbfp_array_scan_chains.txt
 
 array-scan-shift: array-gds array-scan-chains
 	scripts/scan_shift.sh $(array_final)/6_final.v $(array_results)/cbfp_array_scan_chains.txt \

@@ -328,6 +328,19 @@ scan chains             ports, clock and length of each chain; every flop a scan
                         the netlist and every scan flop in a chain
 ======================  ===================================================================
 
+Register revision 0x02
+----------------------
+
+Release 1.1 changes only the block's function: a write to any event
+counter zeroes all five (register revision 0x02, in the interface
+document). The change was made as an ECO on release 1.0's routed top, and
+the tile is release 1.0's. The block's LEF and pin order are byte for byte
+release 1.0's (``runs/handoff-6.rst``), so a floorplan made with release
+1.0's views stands. Of the sixteen OpenSTA figures of the block's views,
+only shift-mode setup at SS moved by more than a picosecond (+445.2 to
++331.8 ps), on the new path from the bus slave's held address to the
+counters, which the crossing's 1,017 ps bound covers.
+
 Open items
 ----------
 

@@ -6,15 +6,73 @@ elements that share one 4-bit exponent per vector, keeps 16 accumulators of
 40 bits per component with a shared 6-bit block exponent, and drains them
 back to the register file rounded and saturated. It is built on ASAP7 at
 983.04 MHz as one tile, `cbfp_tile`, placed 16 times in a 4x4 array under
-the top level `cbfp_array`.
+the top level `cbfp_array`. Its AHB-Lite registers are at revision 0x02,
+in which a write to any event counter zeroes all five.
 
-![Routed cbfp_array](runs/cbfp_array_routed.png)
+![Routed cbfp_array after the counter clear ECO](runs/counter_clear_routed.png)
 
-The routed top, M2 to M6 over the cells: 16 tiles in a 4x4 array, the
-control column west of it and the port and result registers in the south
-strip. The picture is of `array-eco-6`, whose final DEF `array-route-7`
-repeats exactly. The routed tile is in `runs/cbfp_tile_routed.png`
-(`tile-route-4`, the same database as `array-route-7`'s tile).
+The routed top after the counter clear ECO, M2 to M6 over the cells: 16
+tiles in a 4x4 array, the control column west of it and the port and
+result registers in the south strip (`counter-clear-2`). The 11 gates that
+the ECO added are in `runs/counter_clear_cells.png`, and the routed tile,
+unchanged since release 1.0, in `runs/cbfp_tile_routed.png`.
+
+## Release 1.1: the counter clear ECO
+
+Release 1.1 changes the top's function as an ECO on release 1.0's signed-off
+top, and leaves the tile as released. A write of any value to ISSUED,
+DRAINS, HAZARDS, STALLS or SATURATED sets all five counters to 0 at the
+same compute edge, so software can measure one workload at a time without a
+compute reset, and ID reads revision 0x02 (`doc/interface.rst`). Nothing
+else changes: ports, pipeline, tile, resets, clocks, modes, scan and limits
+are release 1.0's.
+
+`rtl/`, `tb/`, the flow scripts and the constraints stay as in release 1.0.
+The change is two patches in `eco/counter_clear/`, which `make
+counter-clear-sources` applies to a copy under `build/counter_clear`. The
+patched top is synthesized with the release's settings as the reference
+netlist, and `flow/cbfp_array/counter_clear.tcl` edits release 1.0's routed
+database: it masks the counters' own reset pins and the counter gates'
+enables with the decoded clear, swaps the two revision bits' gates and adds
+the counter words to the bus slave's crossing decode. The released database
+of the top is the flow variant `counter_clear`
+(`build/cbfp_array/results/asap7/cbfp_array/counter_clear/6_final.odb` and
+`.gds`). It signs off under `signoff/cbfp_array_counter_clear.toml` (name
+`cbfp_array-counter_clear`), with release 1.0's limits and a `[frozen]`
+table that starts at release 1.0's final database.
+
+Release 1.0 still builds: `make array-gds` gives its top (the `eco`
+variant), `make signoff` signs it off as `cbfp_array` beside the changed
+top, and `make handoff HANDOFF_VARIANT=eco HANDOFF_BUILD="tile-final
+array-gds"` writes its views.
+
+Status at this commit: `cbfp_array-counter_clear` gave SIGNOFF PASS with
+30 checks in the working build (`counter-clear-2`, stage and configuration
+of commit 62efe85), and `make handoff` passed all 52 read-back checks on
+it (`handoff-6`). A clean checkout's `make signoff`, which builds release
+1.0 and then the ECO and signs off all three, has not finished yet, so
+release 1.1 is not tagged.
+
+| target | limit | measured | run, commit | state |
+|---|---|---|---|---|
+| ECO: base cells moved, resized, removed | 0 | 0, 0, 0 | counter-clear-2 at 62efe85 | met |
+| ECO: cells added, nets routed again | 11, 55 | 11, 51 | counter-clear-2 at 62efe85 | met |
+| ports, pins, pin order, outline, clock tree, placement | as release 1.0 | 0 changes each; LEF and pin order byte for byte | counter-clear-2 at 62efe85; handoff-6 at 62efe85 | met |
+| equivalence with the patched RTL's synthesis | every register | equiv and rtl pass | counter-clear-2 at 62efe85 | met |
+| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps, 30 ps uncertainty | top +5.0 ps, every mode; the clear's path +330 ps under the crossing's bound | counter-clear-2 at 62efe85 | met |
+| hold, 8 ps uncertainty | 0 ps | top +5.3 ps at FF | counter-clear-2 at 62efe85 | met |
+| flat timing across the tiles | 0 ps | setup +10.7 ps at SS, hold +5.3 ps at FF | counter-clear-2 at 62efe85, `make counter-clear-flat-timing` | met |
+| skew over all flops of both levels | 100 ps | 86.5 ps at SS, 64.7 ps at FF | counter-clear-2 at 62efe85, `make counter-clear-skew` | met |
+| static IR drop | 2% with the tile | 1.33% VDD, 1.17% VSS | counter-clear-2 at 62efe85, `make counter-clear-ir-total` | met |
+| DRC, LVS, routing rules | clean | clean (DRC on the deck's sample of 224 of 1,120 windows) | counter-clear-2 at 62efe85 | met |
+| function | bench on RTL and netlists | 11 runs pass, `test=counter_clear` among them, on the patched RTL, its synthesis and the ECO's netlist | counter-clear-2 at 62efe85 | met |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | counter-clear-2 at 62efe85 | met |
+| scan, four-state reset | every chain shifts; pass | 21 top chains and 4 tile chains; three orders pass | counter-clear-2 at 62efe85 | met |
+| utilization, outline, channels, SLVT share | as release 1.0 | unchanged, `check_floorplan: passed` | counter-clear-2 at 62efe85, `make counter-clear-final-targets` | met |
+| power | reported | 134.25 mW with its 16 tiles | counter-clear-2 at 62efe85 | reported |
+
+The figures of every other target are release 1.0's below, since the tile
+is the same database and the top changed only at the patch points.
 
 ## Release 1.0
 
@@ -25,9 +83,10 @@ stage, and gave SIGNOFF PASS at `cbfp_tile` (28 checks) and at
 `cbfp_array` (30 checks), and every project check passed, in 4 hours 52
 minutes at eight threads (`runs/array-route-7.rst`). `signoff run
 --release` then gave SIGNOFF PASS at both levels on the same databases.
-The commits after 1559350 change the documents, the run records and the
-hand-off scripts, none of which `make signoff` reads, so the release and
-every later commit so far build the same databases.
+Every later commit leaves the inputs and commands of release 1.0's flow
+stages as they were, so each builds the same databases (in the working
+build every release stage stayed up to date across the counter clear
+commits).
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -79,20 +138,23 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It checks the model and its vectors, runs `signoff run signoff/cbfp_array.toml
---only lock,design,bench,coverage,mutants`, runs the four-state reset
-simulation, takes `cbfp_tile` through placement and holds it to the
-floorplan and scan targets, and runs `signoff run --early` at both levels.
-It takes about 20 minutes. Other targets:
+It checks the model and its vectors, runs the four-state reset simulation
+on the released and on the patched RTL, runs `signoff run --only
+lock,design,bench,coverage,mutants` on `signoff/cbfp_array.toml` and on
+`signoff/cbfp_array_counter_clear.toml` side by side, takes `cbfp_tile`
+through placement and holds it to the floorplan and scan targets, and runs
+`signoff run --early` at both levels. Each step's log is in
+`build/ci_steps/`. Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make array-place` | a level through placement |
 | `make early` | `signoff run --early` at both levels |
-| `make signoff` | both levels to GDS, the top through its ECO stage (`array-eco`), `signoff run` at each, then the project's own checks (4 hours 52 minutes from a clean checkout at eight threads in `array-route-7`) |
-| `make ir-total`, `make final-targets`, `make flat-timing`, `make array-skew` | the project's own sign-off checks, one at a time |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order and scan chains of both levels, each read back by the tool that integration uses (`make handoff-check`) |
+| `make signoff` | release 1.0's tile and top to GDS, then the counter clear ECO, `signoff run` at the tile, the released top and the changed top, then the project's own checks on both tops; independent steps run side by side at pinned thread counts (`scripts/run_phases.sh`, logs in `build/steps/`) |
+| `make counter-clear-gds`, `make counter-clear-signoff` | the ECO from release 1.0's routed top to GDS, and its sign-off |
+| `make ir-total`, `make final-targets`, `make flat-timing`, `make array-skew` | the project's own sign-off checks, one at a time (`make counter-clear-ir-total`, `-final-targets`, `-flat-timing` and `-skew` for the changed top) |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order and scan chains of the tile and the changed top, each read back by the tool that integration uses (`make handoff-check`), and the top's LEF and pin order compared with release 1.0's |
 
 Every stage of the flow keeps its database under `build/` and is redone
 only when its inputs' content changes. `build/` may be a link to a cache
@@ -112,7 +174,8 @@ system packages it uses and checks that the rest is on the machine.
 |---|---|
 | `doc/` | specification, interface, design review |
 | `model/` | the bit-exact reference model and the vector generator |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, as in release 1.0 |
+| `eco/` | the counter clear's RTL and testbench patches |
 | `tb/`, `tests/cases/` | the top-level testbench and its generated vectors |
 | `constraints/` | SDC by level, with both modes |
 | `flow/`, `pins/` | flow settings and Tcl per level, pin order |
