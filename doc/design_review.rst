@@ -85,19 +85,19 @@ layout. Each row is a case that broke the plan as it stood.
 ====  ============================================  ========  ============================================  ==================================
 Id    Failing case                                  Severity  Fix                                           Covered by
 ====  ============================================  ========  ============================================  ==================================
-E1    Copying each changed counter flop's fan-in    serious   The edit keeps the released adders, flops     ``counter-clear-1``: routing, drc
+E1    Copying each changed counter flop's fan-in    serious   The edit keeps the released adders, flops     ``counter-clear-2``: routing, drc
       cone replaces five 32-bit adders and                    and gates, and adds gates only at the patch   and frozen in sign-off, with the
       reroutes several hundred nets. The                      points. Sign-off's routing items between a    cells added and nets routed again
-      held-wiring technique left two M2                       rerouted and a held net are read for their
-      corner-spacing items between a rerouted and             cause, and the stage frees the held nets
-      a held net at 157 nets.                                 involved.
+      held-wiring technique left two M2                       rerouted and a held net are read for their    (``counter-clear-1`` found one V3
+      corner-spacing items between a rerouted and             cause, and the stage changed to clear them.   cut item, and the held vias' cuts
+      a held net at 157 nets.                                                                               now stand as obstructions)
 E2    STALLS reads 7 with ``core_stall`` low. A     serious   The five counter gates' enable terms are      ``test=counter_clear`` on the RTL
       clear of the D inputs alone leaves the                  patch points. The gates stay and only their   and on the ECO's netlist (gatesim),
-      counter's clock gate closed, so the counter             enable logic changes.                         equiv in ``counter-clear-1``
+      counter's clock gate closed, so the counter             enable logic changes.                         equiv in ``counter-clear-2``
       keeps 7 after an OKAY write.
 E3    Synthesis names a flop by its inferred type,  serious   Registers pair by name with the suffix        ``scripts/pair_registers.py`` in
       so a comparison by name sees 162 flops                  stripped. The database's flops stay, and      the stage, frozen in
-      removed and 162 added. Copied as new flops,             only their D logic changes.                   ``counter-clear-1``, shift through
+      removed and 162 added. Copied as new flops,             only their D logic changes.                   ``counter-clear-2``, shift through
       they fail the frozen clock tree and                                                                   every chain of the changed top
       placement and stale the scan chains.
 E4    With one write per counter, the five          minor     A write to any counter clears all five at     ``test=counter_clear``

@@ -74,6 +74,19 @@ release 1.1 is not tagged.
 The figures of every other target are release 1.0's below, since the tile
 is the same database and the top changed only at the patch points.
 
+Open in release 1.1, none of which a target or sign-off check fails on:
+
+- Besides the 32 changed nets, the stage routes again the 20 held nets
+  whose M1 or M2 wiring runs over a new gate, so that no held wire blocks
+  a new pin. Two of them are clock leaf nets (`hclk` and counter 0's gated
+  clock), whose cells and places stay. Skew over all flops is unchanged.
+- One mutant in the new logic survives: the SATURATED counter's gate held
+  open changes only power (`runs/mutants.rst`).
+- The stage carries a copy of the release ECO stage's routing procedures,
+  since the released script stays as it was.
+- Release 1.0's open items below stand for the changed top too. Its
+  smallest margin is still shift-mode hold at FF (+4.9 ps, `handoff-6`).
+
 ## Release 1.0
 
 Release 1.0 is commit b0e39d1 (`runs/release-1.0.rst`). Both levels are
@@ -144,7 +157,10 @@ lock,design,bench,coverage,mutants` on `signoff/cbfp_array.toml` and on
 `signoff/cbfp_array_counter_clear.toml` side by side, takes `cbfp_tile`
 through placement and holds it to the floorplan and scan targets, and runs
 `signoff run --early` at both levels. Each step's log is in
-`build/ci_steps/`. Other targets:
+`build/ci_steps/`. From a fresh clone with an empty HOME it passed at
+ad212a3 in 31.5 minutes while a `make signoff` and a sign-off run shared
+the machine (the two function checks side by side took 14 minutes of it).
+Other targets:
 
 | target | what it does |
 |---|---|
