@@ -31,6 +31,9 @@ array-route-7       cbfp_tile   sign-off     +18.7       0          +10.5     0 
 array-route-7       cbfp_array  sign-off     +5.0        0          +5.4      0         0      clean, PASS
 counter-clear-1     cbfp_array  sign-off     n/a         n/a        n/a       n/a       0      FAIL: 1 V3 item
 counter-clear-2     cbfp_array  sign-off     +5.0        0          +5.3      n/a       0      PASS, recorded
+counter-clear-3     cbfp_tile   sign-off     +18.7       0          +10.5     0         0      clean, PASS
+counter-clear-3     cbfp_array  sign-off     +5.0        0          +5.4      0         0      clean, PASS
+counter-clear-3     ECO top     sign-off     +5.0        0          +5.3      n/a       0      clean, PASS
 ==================  ==========  ===========  ==========  =========  ========  ========  =====  =================
 
 "id." marks hold with ideal clocks.
@@ -49,5 +52,7 @@ signoff``, with the trials at the clock tree and global route before it),
 ``handoff-3.rst``, ``handoff-4.rst``, ``array-route-7.rst`` (both levels
 signed off from a clean checkout), ``handoff-5.rst``,
 ``release-1.0.rst``, ``counter-clear-1.rst``, ``counter-clear-2.rst`` (the
-counter clear ECO on release 1.0's top) and ``handoff-6.rst``. ``mutants.rst`` lists the mutants that survive the
+counter clear ECO on release 1.0's top), ``handoff-6.rst``,
+``counter-clear-3.rst`` (release 1.0 and the ECO signed off from a clean
+checkout) and ``release-1.1.rst``. ``mutants.rst`` lists the mutants that survive the
 bench.

@@ -46,30 +46,37 @@ variant), `make signoff` signs it off as `cbfp_array` beside the changed
 top, and `make handoff HANDOFF_VARIANT=eco HANDOFF_BUILD="tile-final
 array-gds"` writes its views.
 
-Status at this commit: `cbfp_array-counter_clear` gave SIGNOFF PASS with
-30 checks in the working build (`counter-clear-2`, stage and configuration
-of commit 62efe85), and `make handoff` passed all 52 read-back checks on
-it (`handoff-6`). A clean checkout's `make signoff`, which builds release
-1.0 and then the ECO and signs off all three, has not finished yet, so
-release 1.1 is not tagged.
+Release 1.1 is commit ad212a3 (`runs/release-1.1.rst`). One `make
+signoff` in a clean clone at ad212a3 (`counter-clear-3`) built release
+1.0's tile and top, then the ECO, and gave SIGNOFF PASS at `cbfp_tile`
+(28 checks), at release 1.0's `cbfp_array` (30) and at
+`cbfp_array-counter_clear` (31, record included). Its databases equal the
+working build's byte for byte (the tile) and by DEF (both tops). `signoff
+run --release` passed on the changed top (31 checks), and `make handoff`
+passed all 52 read-back checks on it (`handoff-6`). The commits after
+ad212a3 change only documents and run records.
+
+The project's checks of that run on both tops had not ended at this
+commit. Those of the changed top in the table come from the working build
+(`counter-clear-2`), whose changed top has the same DEF.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| ECO: base cells moved, resized, removed | 0 | 0, 0, 0 | counter-clear-2 at 62efe85 | met |
-| ECO: cells added, nets routed again | 11, 55 | 11, 51 | counter-clear-2 at 62efe85 | met |
-| ports, pins, pin order, outline, clock tree, placement | as release 1.0 | 0 changes each; LEF and pin order byte for byte | counter-clear-2 at 62efe85; handoff-6 at 62efe85 | met |
-| equivalence with the patched RTL's synthesis | every register | equiv and rtl pass | counter-clear-2 at 62efe85 | met |
-| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps, 30 ps uncertainty | top +5.0 ps, every mode; the clear's path +330 ps under the crossing's bound | counter-clear-2 at 62efe85 | met |
-| hold, 8 ps uncertainty | 0 ps | top +5.3 ps at FF | counter-clear-2 at 62efe85 | met |
+| ECO: base cells moved, resized, removed | 0 | 0, 0, 0 | counter-clear-3 at ad212a3 | met |
+| ECO: cells added, nets routed again | 11, 55 | 11, 51 | counter-clear-3 at ad212a3 | met |
+| ports, pins, pin order, outline, clock tree, placement | as release 1.0 | 0 changes each; LEF and pin order byte for byte | counter-clear-3 at ad212a3; handoff-6 at 62efe85 | met |
+| equivalence with the patched RTL's synthesis | every register | equiv and rtl pass | counter-clear-3 at ad212a3 | met |
+| compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps, 30 ps uncertainty | top +5.0 ps, every mode; the clear's path +330 ps under the crossing's bound | counter-clear-3 at ad212a3 | met |
+| hold, 8 ps uncertainty | 0 ps | top +5.3 ps at FF | counter-clear-3 at ad212a3 | met |
 | flat timing across the tiles | 0 ps | setup +10.7 ps at SS, hold +5.3 ps at FF | counter-clear-2 at 62efe85, `make counter-clear-flat-timing` | met |
 | skew over all flops of both levels | 100 ps | 86.5 ps at SS, 64.7 ps at FF | counter-clear-2 at 62efe85, `make counter-clear-skew` | met |
 | static IR drop | 2% with the tile | 1.33% VDD, 1.17% VSS | counter-clear-2 at 62efe85, `make counter-clear-ir-total` | met |
-| DRC, LVS, routing rules | clean | clean (DRC on the deck's sample of 224 of 1,120 windows) | counter-clear-2 at 62efe85 | met |
-| function | bench on RTL and netlists | 11 runs pass, `test=counter_clear` among them, on the patched RTL, its synthesis and the ECO's netlist | counter-clear-2 at 62efe85 | met |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | counter-clear-2 at 62efe85 | met |
+| DRC, LVS, routing rules | clean | clean (DRC on the deck's sample of 224 of 1,120 windows) | counter-clear-3 at ad212a3 | met |
+| function | bench on RTL and netlists | 11 runs pass, `test=counter_clear` among them, on the patched RTL, its synthesis and the ECO's netlist | counter-clear-3 at ad212a3 | met |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | counter-clear-3 at ad212a3 | met |
 | scan, four-state reset | every chain shifts; pass | 21 top chains and 4 tile chains; three orders pass | counter-clear-2 at 62efe85 | met |
 | utilization, outline, channels, SLVT share | as release 1.0 | unchanged, `check_floorplan: passed` | counter-clear-2 at 62efe85, `make counter-clear-final-targets` | met |
-| power | reported | 134.25 mW with its 16 tiles | counter-clear-2 at 62efe85 | reported |
+| power | reported | 134.25 mW with its 16 tiles | counter-clear-3 at ad212a3 | reported |
 
 The figures of every other target are release 1.0's below, since the tile
 is the same database and the top changed only at the patch points.
