@@ -22,7 +22,21 @@ than the flow needs alone.
     == counter-clear-gds passed 2741
     == array-signoff passed 4832
     == counter-clear-signoff passed 4912
-    == phase: the project checks of both tops, running at this commit
+    == tile-scan-check passed 43
+    == array-scan-shift passed 1948
+    == four-state passed 4
+    == flat-timing passed 605
+    == ir-total passed 0
+    == array-skew passed 39
+    == final-targets passed 9
+    == ci-flow passed 39
+    == counter-clear-scan-shift passed 1939
+    == counter-clear-four-state passed 4
+    == counter-clear-flat-timing passed 587
+    == counter-clear-ir-total passed 0
+    == counter-clear-skew passed 41
+    == counter-clear-final-targets passed 9
+    19 passed, 0 failed
 
 The databases equal the working build's. The tile's routed database is
 byte for byte that of ``tile-route-4``, the released top's DEF that of
@@ -45,5 +59,24 @@ order, outline, clock tree or placement), equiv against the patched RTL's
 synthesis, the goals (11 cells added, 51 nets routed again, no base cell
 moved, resized or removed) and the record against ``runs/signoff.csv``.
 
-The project checks of both tops were still running when this record was
-written.
+``make signoff`` took 2 hours 54 minutes, from 06:51 to 09:45, on the
+release stages that the earlier make had built. Its last phase ran the
+project's checks on both tops side by side:
+
+===============================  ==============================  ==============================
+Check                            release 1.0's top               changed top
+===============================  ==============================  ==============================
+scan shift                       21 top chains shifted through   21 top chains shifted through
+                                 (and 4 of the tile)
+four-state reset simulation      PASS, three orders              PASS, three orders, patched
+                                                                 bench and RTL
+flat timing                      setup +10.8 ps SS, hold +5.4    setup +10.7 ps SS, hold +5.3
+                                 ps FF                           ps FF
+IR over both levels              1.330% VDD, 1.166% VSS          1.330% VDD, 1.166% VSS
+skew over all flops              86.5 ps SS, 64.7 ps FF          86.5 ps SS, 64.7 ps FF
+final targets                    SLVT 2.1% of 14,495 cells,      SLVT 2.1% of 14,506 cells,
+                                 floorplan passed                floorplan passed
+===============================  ==============================  ==============================
+
+The tile's final targets (57.3%, 1.0500:1, SLVT 0.5%) and the CI flow
+check passed as well.

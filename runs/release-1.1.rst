@@ -41,13 +41,22 @@ byte. ``make ci`` passed at ad212a3 from a fresh clone with an empty HOME
 (7 of 7 steps, 31.5 minutes while a ``make signoff`` shared the machine).
 
 What changed against release 1.0, and the ECO's own figures, are in
-``counter-clear-2.rst``. The project's checks on the changed top:
+``counter-clear-2.rst``. The project's checks of ``counter-clear-3`` on
+the changed top:
 
-the clean run's were still running when this record was written, and
-those of the working build's identical database are in
-``counter-clear-2.rst`` (scan shift through 21 chains, four-state in three
-orders, flat timing +10.7 ps setup and +5.3 ps hold, IR 1.33% and 1.17%,
-skew 86.5 and 64.7 ps, final targets passed).
+=================================  ==========================================================
+Check                              Result
+=================================  ==========================================================
+scan shift through every chain     PASS, 21 chains of the top and 4 of the tile
+four-state reset simulation        PASS, three orders, patched bench and RTL
+flat timing                        setup +10.7 ps at SS, hold +5.3 ps at FF
+IR over both levels                1.330% VDD, 1.166% VSS, at most 2% a rail
+skew over all flops                86.5 ps at SS, 64.7 ps at FF, at most 100 ps
+final targets                      SLVT 2.1% of 14,506 cells, floorplan and scan targets
+=================================  ==========================================================
+
+The same checks passed on release 1.0's top in the same run, with release
+1.0's figures.
 
 Open at release, none of which a target or a sign-off check fails on:
 

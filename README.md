@@ -46,19 +46,20 @@ variant), `make signoff` signs it off as `cbfp_array` beside the changed
 top, and `make handoff HANDOFF_VARIANT=eco HANDOFF_BUILD="tile-final
 array-gds"` writes its views.
 
-Release 1.1 is commit ad212a3 (`runs/release-1.1.rst`). One `make
-signoff` in a clean clone at ad212a3 (`counter-clear-3`) built release
-1.0's tile and top, then the ECO, and gave SIGNOFF PASS at `cbfp_tile`
-(28 checks), at release 1.0's `cbfp_array` (30) and at
-`cbfp_array-counter_clear` (31, record included). Its databases equal the
+Release 1.1 is commit ad212a3 (`runs/release-1.1.rst`). In a fresh clone
+with an empty build folder (`counter-clear-3`), release 1.0's tile and top
+were built by `make tile-final array-gds` started at 3e781f0, whose flow
+inputs ad212a3 leaves as they were, and `make signoff` at ad212a3 took
+them, built the ECO, and gave SIGNOFF PASS at `cbfp_tile` (28 checks), at
+release 1.0's `cbfp_array` (30) and at `cbfp_array-counter_clear` (31,
+record included). Its databases equal the
 working build's byte for byte (the tile) and by DEF (both tops). `signoff
 run --release` passed on the changed top (31 checks), and `make handoff`
 passed all 52 read-back checks on it (`handoff-6`). The commits after
 ad212a3 change only documents and run records.
 
-The project's checks of that run on both tops had not ended at this
-commit. Those of the changed top in the table come from the working build
-(`counter-clear-2`), whose changed top has the same DEF.
+Every project check of that run passed on both tops (19 of 19 steps in 2
+hours 54 minutes, `runs/counter-clear-3.rst`).
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -68,14 +69,14 @@ commit. Those of the changed top in the table come from the working build
 | equivalence with the patched RTL's synthesis | every register | equiv and rtl pass | counter-clear-3 at ad212a3 | met |
 | compute clock at SS 0.63 V 100 C, 5% OCV | 1017 ps, 30 ps uncertainty | top +5.0 ps, every mode; the clear's path +330 ps under the crossing's bound | counter-clear-3 at ad212a3 | met |
 | hold, 8 ps uncertainty | 0 ps | top +5.3 ps at FF | counter-clear-3 at ad212a3 | met |
-| flat timing across the tiles | 0 ps | setup +10.7 ps at SS, hold +5.3 ps at FF | counter-clear-2 at 62efe85, `make counter-clear-flat-timing` | met |
-| skew over all flops of both levels | 100 ps | 86.5 ps at SS, 64.7 ps at FF | counter-clear-2 at 62efe85, `make counter-clear-skew` | met |
-| static IR drop | 2% with the tile | 1.33% VDD, 1.17% VSS | counter-clear-2 at 62efe85, `make counter-clear-ir-total` | met |
+| flat timing across the tiles | 0 ps | setup +10.7 ps at SS, hold +5.3 ps at FF | counter-clear-3 at ad212a3, `make counter-clear-flat-timing` | met |
+| skew over all flops of both levels | 100 ps | 86.5 ps at SS, 64.7 ps at FF | counter-clear-3 at ad212a3, `make counter-clear-skew` | met |
+| static IR drop | 2% with the tile | 1.33% VDD, 1.17% VSS | counter-clear-3 at ad212a3, `make counter-clear-ir-total` | met |
 | DRC, LVS, routing rules | clean | clean (DRC on the deck's sample of 224 of 1,120 windows) | counter-clear-3 at ad212a3 | met |
 | function | bench on RTL and netlists | 11 runs pass, `test=counter_clear` among them, on the patched RTL, its synthesis and the ECO's netlist | counter-clear-3 at ad212a3 | met |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | counter-clear-3 at ad212a3 | met |
-| scan, four-state reset | every chain shifts; pass | 21 top chains and 4 tile chains; three orders pass | counter-clear-2 at 62efe85 | met |
-| utilization, outline, channels, SLVT share | as release 1.0 | unchanged, `check_floorplan: passed` | counter-clear-2 at 62efe85, `make counter-clear-final-targets` | met |
+| scan, four-state reset | every chain shifts; pass | 21 top chains and 4 tile chains; three orders pass | counter-clear-3 at ad212a3 | met |
+| utilization, outline, channels, SLVT share | as release 1.0 | unchanged (SLVT 2.1% of the top), `check_floorplan: passed` | counter-clear-3 at ad212a3, `make counter-clear-final-targets` | met |
 | power | reported | 134.25 mW with its 16 tiles | counter-clear-3 at ad212a3 | reported |
 
 The figures of every other target are release 1.0's below, since the tile
@@ -91,6 +92,8 @@ Open in release 1.1, none of which a target or sign-off check fails on:
   open changes only power (`runs/mutants.rst`).
 - The stage carries a copy of the release ECO stage's routing procedures,
   since the released script stays as it was.
+- `make ci` was timed only on a loaded machine (31.5 minutes beside a
+  `make signoff`), so its unloaded time is not measured.
 - Release 1.0's open items below stand for the changed top too. Its
   smallest margin is still shift-mode hold at FF (+4.9 ps, `handoff-6`).
 
