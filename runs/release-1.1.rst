@@ -37,8 +37,16 @@ DEF.
 
 The hand-off views of the changed top (``handoff-6``) pass all 52
 read-back checks, and its LEF and pin order equal release 1.0's byte for
-byte. ``make ci`` passed at ad212a3 from a fresh clone with an empty HOME
-(7 of 7 steps, 31.5 minutes while a ``make signoff`` shared the machine).
+byte. ``make ci`` passed from a fresh clone with an empty HOME at ad212a3
+(7 of 7 steps, 31.5 minutes while a ``make signoff`` shared the machine)
+and again at 8123303, which changes only documents and records after
+ad212a3, in 25 minutes on an otherwise idle machine::
+
+    == function passed 447
+    == counter-clear-function passed 527
+    == ci-flow passed 653
+    == early passed 303
+    7 passed, 0 failed
 
 What changed against release 1.0, and the ECO's own figures, are in
 ``counter-clear-2.rst``. The project's checks of ``counter-clear-3`` on
@@ -64,7 +72,7 @@ Open at release, none of which a target or a sign-off check fails on:
   new gate, two clock leaf nets among them, besides the 32 changed nets.
 - One mutant in the new logic survives, the SATURATED gate held open,
   which changes only power (``mutants.rst``).
-- ``make ci`` was timed only on a loaded machine (31.5 minutes).
+- ``make ci`` takes 25 minutes, up from release 1.0's 23.
 - Release 1.0's open items stand, among them shift-mode hold at FF as the
   smallest margin (+4.9 ps) and the top's DRC on the deck's sample of 224
   of 1,120 windows.

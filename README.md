@@ -92,8 +92,8 @@ Open in release 1.1, none of which a target or sign-off check fails on:
   open changes only power (`runs/mutants.rst`).
 - The stage carries a copy of the release ECO stage's routing procedures,
   since the released script stays as it was.
-- `make ci` was timed only on a loaded machine (31.5 minutes beside a
-  `make signoff`), so its unloaded time is not measured.
+- `make ci` takes 25 minutes, up from release 1.0's 23, most of it the
+  tile's placement for the CI flow check.
 - Release 1.0's open items below stand for the changed top too. Its
   smallest margin is still shift-mode hold at FF (+4.9 ps, `handoff-6`).
 
@@ -168,8 +168,9 @@ lock,design,bench,coverage,mutants` on `signoff/cbfp_array.toml` and on
 through placement and holds it to the floorplan and scan targets, and runs
 `signoff run --early` at both levels. Each step's log is in
 `build/ci_steps/`. From a fresh clone with an empty HOME it passed at
-ad212a3 in 31.5 minutes while a `make signoff` and a sign-off run shared
-the machine (the two function checks side by side took 14 minutes of it).
+8123303 in 25 minutes on an otherwise idle machine (the two function checks
+side by side 9 minutes, the tile's placement and its checks 11, the early
+sign-offs 5), and at ad212a3 in 31.5 minutes beside a `make signoff`.
 Other targets:
 
 | target | what it does |
