@@ -129,7 +129,7 @@ early: tile-place
 	signoff run signoff/cbfp_tile.toml --early $(tile_results)/3_place.odb
 	signoff run signoff/cbfp_array.toml --early $(array_results)/1_2_yosys.v
 
-.PHONY: model model-check function counter-clear-function four-state ci
+.PHONY: model model-check function four-state ci
 
 model:
 	python3 model/make_cases.py --accumulators 16
@@ -142,18 +142,13 @@ function:
 	signoff run signoff/cbfp_array.toml --only lock,design,bench,coverage,mutants --out build/signoff/function \
 	  -j $(SIGNOFF_JOBS)
 
-counter-clear-function: counter-clear-sources
-	signoff run signoff/cbfp_array_counter_clear.toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/function_counter_clear -j $(SIGNOFF_JOBS)
-
 four-state:
 	bash scripts/four_state.sh
 
 # The test command: every step runs, and the last line counts them. The
-# release's and the patched RTL's function checks run side by side.
-ci_phases = "model-check | four-state counter-clear-four-state" \
-  "function SIGNOFF_JOBS=7 | counter-clear-function SIGNOFF_JOBS=7" \
-  "ci-flow early"
+# tile's placement for the flow checks runs beside the function checks.
+ci_phases = "model-check four-state function SIGNOFF_JOBS=7 | tile-place" \
+  "ci-flow | early"
 
 ci:
 	@scripts/run_phases.sh build/ci_steps $(ci_phases)
@@ -275,105 +270,6 @@ array-loop-report: array-gds
 array-routed-picture: array-gds
 	$(PYTHON_EXE) scripts/gds_image.py $(array_final)/6_final.gds build/cbfp_array/array_routed.png
 
-# Counter clear: a functional ECO on release 1.0's routed top
-#
-# rtl/, tb/, the flow scripts and the constraints stay as released, so that
-# the targets above still build release 1.0's databases. The change is two
-# patches, applied to a copy of rtl/ and tb/ under build/counter_clear. The
-# patched top is synthesized with the release's settings into the flow
-# variant counter_clear, as the reference netlist of sign-off's equivalence
-# check. flow/cbfp_array/counter_clear.tcl then edits release 1.0's routed
-# database at the patch points, and the variant's final report and GDS
-# follow as for any routed database.
-
-cc_sources = build/counter_clear
-cc_json = designs/cbfp_array_counter_clear.json
-cc_patches = eco/counter_clear/rtl.patch eco/counter_clear/tb.patch
-cc_results = build/cbfp_array/results/asap7/cbfp_array/counter_clear
-cc_array = $(array_backend) FLOW_VARIANT=counter_clear
-
-.PHONY: counter-clear-sources counter-clear-synth counter-clear-eco counter-clear-gds counter-clear-signoff counter-clear-picture
-
-# Only files whose content changed are written again.
-counter-clear-sources:
-	rm -rf $(cc_sources).new
-	mkdir -p $(cc_sources).new
-	cp -r rtl tb $(cc_sources).new/
-	for patch in $(cc_patches); do \
-	  patch -d $(cc_sources).new -p1 -s --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	mkdir -p $(cc_sources)
-	rsync -r --checksum --delete $(cc_sources).new/ $(cc_sources)/
-	rm -rf $(cc_sources).new
-
-counter-clear-synth: counter-clear-sources tile-abstract
-	$(stage) $(cc_results)/1_synth.odb $(cc_json) $(call design_files,$(cc_json)) $(array_settings) \
-	  flow/cbfp_array/synth.tcl $(tile_views) -- \
-	  $(array_synth) FLOW_VARIANT=counter_clear DESIGN_JSON=$(cc_json) clean_synth $(cc_results)/clock_period.txt \
-	  do-yosys-canonicalize do-yosys do-1_synth
-
-# Registers pair between the released and the patched synthesis netlists
-# by name with the cell-type suffix stripped; none may be added or removed.
-counter-clear-eco: array-gds counter-clear-synth
-	$(PYTHON_EXE) scripts/pair_registers.py $(array_results)/1_2_yosys.v $(cc_results)/1_2_yosys.v
-	$(stage) $(cc_results)/6_1_fill.odb $(array_final)/6_final.odb $(array_final)/6_final.sdc $(array_final)/6_final.spef \
-	  $(array_backend_settings) flow/cbfp_array/counter_clear.tcl $(array_views) -- \
-	  $(array_eco) run RUN_SCRIPT=flow/cbfp_array/counter_clear.tcl RUN_LOG_NAME_STEM=6_counter_clear \
-	  OR_ARGS='-metrics $(abspath $(cc_results))/6_counter_clear.json' ECO_RESULTS=$(abspath $(cc_results))
-
-counter-clear-gds: counter-clear-eco
-	$(stage) $(cc_results)/6_final.gds $(cc_results)/6_1_fill.odb $(cc_results)/6_1_fill.sdc \
-	  $(array_backend_settings) flow/cbfp_array/final.tcl $(array_views) $(tile_results)/6_final.gds -- \
-	  $(cc_array) do-6_report do-gds
-
-counter-clear-signoff: counter-clear-gds
-	signoff run signoff/cbfp_array_counter_clear.toml --out $(cc_signoff) -j $(SIGNOFF_JOBS)
-
-# The ECO's gates among the control column's cells
-counter-clear-picture: counter-clear-gds
-	ODB_FILE=$(cc_results)/6_final.odb BOXES_FILE=build/counter_clear/placed_boxes.txt HIGHLIGHT='counter_clear_*' \
-	  openroad -no_init -exit scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_image.py build/counter_clear/placed_boxes.txt build/counter_clear/counter_clear_cells.png \
-	  --window 0 165 40 200 --width 1200
-	$(PYTHON_EXE) scripts/gds_image.py $(cc_results)/6_final.gds build/counter_clear/counter_clear_routed.png
-
-# The project's own checks on the changed top
-cc_signoff = build/signoff/cbfp_array-counter_clear
-cc_flat_inputs = build/signoff/cbfp_tile/layout/final.v build/signoff/cbfp_tile/parasitics/$(1).spef \
-  $(cc_signoff)/layout/final.v $(cc_signoff)/parasitics/$(1).spef
-
-.PHONY: counter-clear-scan-shift counter-clear-four-state counter-clear-flat-timing counter-clear-ir-total
-.PHONY: counter-clear-skew counter-clear-final-targets
-
-counter-clear-scan-shift: counter-clear-gds array-scan-chains
-	scripts/scan_shift.sh $(cc_results)/6_final.v $(array_results)/cbfp_array_scan_chains.txt \
-	  build/counter_clear/scan_shift $(tile_results)/6_final.v
-
-counter-clear-four-state: counter-clear-sources
-	FOUR_STATE_BUILD=build/counter_clear/four_state bash scripts/four_state.sh \
-	  $(cc_sources)/tb/four_state_tb.sv $(cc_sources)/rtl/cbfp_ahb.sv $(cc_sources)/rtl/cbfp_registers.sv
-
-counter-clear-flat-timing:
-	status=0; \
-	for corner in SS FF; do \
-	  FLAT_FOLDER=build/counter_clear/flat/$$corner scripts/flat_timing.sh $$corner $(call cc_flat_inputs,$$corner) || status=1; \
-	done; \
-	exit $$status
-
-counter-clear-ir-total:
-	$(PYTHON_EXE) scripts/ir_total.py $(cc_signoff)/report.json build/signoff/cbfp_tile/report.json
-
-counter-clear-skew:
-	@for corner in SS FF; do \
-	  test -f $(cc_signoff)/parasitics/$$corner.spef || { echo "ARRAY SKEW FAIL: no $(cc_signoff)/parasitics/$$corner.spef"; exit 1; }; \
-	done
-	$(cc_array) run RUN_SCRIPT=scripts/array_skew.tcl RUN_LOG_NAME_STEM=array_skew SKEW_LIMIT=100 \
-	  DATABASE=$(abspath $(cc_results)/6_final.odb) \
-	  SPEF_FILES="slow $(abspath $(cc_signoff)/parasitics/SS.spef) fast $(abspath $(cc_signoff)/parasitics/FF.spef)"
-
-counter-clear-final-targets:
-	$(cc_array) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final CHECK_STAGE=6_final
-
 # cbfp_array checks: the scan chain description, a shift through every chain and the skew over both levels
 
 .PHONY: array-scan-chains array-scan-shift array-skew array-loop-report array-routed-picture
@@ -429,19 +325,16 @@ final-targets:
 ir-total:
 	$(PYTHON_EXE) scripts/ir_total.py build/signoff/cbfp_array/report.json build/signoff/cbfp_tile/report.json
 
-# Release 1.0's tile and top are built first, then the ECO. Sign-offs and
-# checks that do not depend on each other run side by side, each at a
-# pinned thread count: in a phase, groups split by | run at once, and the
-# steps of a group in turn. The top's levels check reads the tile's report,
-# so the tile signs off in the phase before the tops.
+# Sign-offs and checks that do not depend on each other run side by side,
+# each at a pinned thread count: in a phase, groups split by | run at once,
+# and the steps of a group in turn. The top's levels check reads the tile's
+# report, so the tile signs off in the phase before the top.
 SIGNOFF_JOBS ?= 8
 release_checks = tile-scan-check array-scan-shift four-state flat-timing ir-total array-skew final-targets ci-flow
-counter_clear_checks = counter-clear-scan-shift counter-clear-four-state counter-clear-flat-timing \
-  counter-clear-ir-total counter-clear-skew counter-clear-final-targets
 signoff_phases = "tile-final" \
-  "tile-signoff SIGNOFF_JOBS=6 | counter-clear-gds" \
-  "array-signoff SIGNOFF_JOBS=7 | counter-clear-signoff SIGNOFF_JOBS=7" \
-  "$(release_checks) | $(counter_clear_checks)"
+  "tile-signoff SIGNOFF_JOBS=6 | array-gds" \
+  "array-signoff" \
+  "$(release_checks)"
 
 signoff:
 	@scripts/run_phases.sh build/steps $(signoff_phases)
@@ -451,12 +344,11 @@ signoff:
 # Every view comes from its level's routed database. The tile's views are
 # written first, since the array's sessions time the tiles by them. With
 # HANDOFF_BUILD empty, the databases already in build/ are taken as they are.
-# The top is the counter clear ECO's; HANDOFF_VARIANT=eco with
-# HANDOFF_BUILD="tile-final array-gds" gives release 1.0's views instead.
-# The changed top must keep release 1.0's abstract and pin order.
+# Both levels must keep release 1.1's outlines, pins and pin order, kept in
+# flow/handoff/release-1.1.
 
-HANDOFF_VARIANT ?= counter_clear
-HANDOFF_BUILD ?= tile-final counter-clear-gds
+HANDOFF_VARIANT ?= eco
+HANDOFF_BUILD ?= tile-final array-gds
 handoff_results = build/cbfp_array/results/asap7/cbfp_array/$(HANDOFF_VARIANT)
 handoff_folder = build/handoff
 handoff_reports = $(handoff_folder)/reports
@@ -489,11 +381,12 @@ handoff: $(HANDOFF_BUILD)
 	    HANDOFF_REPORT=$(abspath $(handoff_reports))/cbfp_array_$$mode.txt || exit 1; \
 	done
 	cp $(handoff_results)/6_final.gds $(handoff_folder)/cbfp_array.gds
-	$(array) DESIGN_CONFIG=flow/cbfp_array/backend.mk FLOW_VARIANT=eco run HANDOFF_REPORTS=$(abspath $(handoff_reports)) \
-	  RUN_SCRIPT=flow/handoff/release_abstract.tcl RUN_LOG_NAME_STEM=handoff_release_abstract
-	for view in lef pins; do \
-	  cmp $(handoff_folder)/cbfp_array.$$view $(handoff_reports)/cbfp_array_release.$$view \
-	    && echo "cbfp_array.$$view equals release 1.0's" || exit 1; \
+	for level in cbfp_tile cbfp_array; do \
+	  $(PYTHON_EXE) flow/handoff/lef_ports.py $(handoff_folder)/$$level.lef > $(handoff_reports)/$$level.ports || exit 1; \
+	  diff flow/handoff/release-1.1/$$level.ports $(handoff_reports)/$$level.ports > $(handoff_reports)/$$level.ports.diff \
+	    && echo "$$level outline and pins equal release 1.1's" || { echo "$$level outline or pins differ"; exit 1; }; \
+	  cmp flow/handoff/release-1.1/$$level.pins $(handoff_folder)/$$level.pins \
+	    && echo "$$level pin order equals release 1.1's" || exit 1; \
 	done
 	$(PYTHON_EXE) scripts/scan_chains_array.py $(tile_results)/cbfp_tile_scan_chains.txt \
 	  $(array_results)/cbfp_array_own_chains.txt > $(handoff_reports)/cbfp_array_chains.txt

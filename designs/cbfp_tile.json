@@ -61,7 +61,8 @@
       "+test=reset_fabric",
       "+test=reset_cross +seed=3",
       "+test=stall_ready",
-      "+test=clear"
+      "+test=clear",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,8 +1,9 @@
 // AHB-Lite slave of the configuration registers. ID is answered at once in
-// the fabric domain, and so are writes to read-only registers, which are
-// dropped. Every other access crosses to the compute domain through the
-// handshake, and gets ERROR while the compute domain is in reset as seen
-// from here. The state register is the pair {hresp, hreadyout}.
+// the fabric domain, and so are writes to ID and STATUS, which are dropped.
+// Every other access, a write to a counter among them, crosses to the
+// compute domain through the handshake, and gets ERROR while the compute
+// domain is in reset as seen from here. The state register is the pair
+// {hresp, hreadyout}.
 
 module cbfp_ahb #(
   parameter int ACCUMULATORS = 16
@@ -14,7 +15,8 @@ module cbfp_ahb #(
   input  logic        hsel,
   input  logic [11:0] haddr,
   /* verilator lint_off UNUSEDSIGNAL */
-  // SEQ is taken as NONSEQ, and CONTROL has two bits
+  // SEQ is taken as NONSEQ, CONTROL has two bits and a counter write
+  // carries no data
   input  logic [1:0]  htrans,
   input  logic        hwrite,
   input  logic [2:0]  hsize,
@@ -34,7 +36,7 @@ module cbfp_ahb #(
   input  logic [31:0] response_data
 );
 
-  localparam logic [31:0] IDENTIFICATION = {16'hCBF0, 8'h01, 8'(ACCUMULATORS)};
+  localparam logic [31:0] IDENTIFICATION = {16'hCBF0, 8'h02, 8'(ACCUMULATORS)};
 
   typedef enum logic [1:0] {
     WAITING      = 2'b00,
@@ -60,7 +62,8 @@ module cbfp_ahb #(
   assign identification = word == 4'h0;
   assign mapped = word <= 4'h2 || word >= 4'h4 && word <= 4'h8;
   assign legal = hsize == 3'b010 && haddr[1:0] == 2'b00 && haddr[11:6] == 6'd0 && mapped;
-  assign crossing = hwrite ? word == 4'h1 : !identification;
+  // A write crosses for CONTROL and for the five counters, which it clears.
+  assign crossing = hwrite ? word == 4'h1 || word >= 4'h4 && word <= 4'h8 : !identification;
 
   assign taken = accept && hreadyout;
 

@@ -35,6 +35,7 @@ module cbfp_registers (
   localparam int COUNTERS = 5;
 
   logic                control_write;
+  logic                counter_clear;
   logic [31:0]         counter [COUNTERS];
   logic [31:0]         increment [COUNTERS];
   logic [COUNTERS-1:0] counting;
@@ -55,8 +56,13 @@ module cbfp_registers (
   end
 
   // counters
-  // Each counter clocks only when it counts. Its gate also opens in reset,
-  // because the reset is synchronous.
+  // A write to any counter sets all five to 0 at the same edge, so that they
+  // count over one window, and an event in that cycle is not counted.
+  assign counter_clear = access && access_write
+    && access_address >= ADDRESS_ISSUED && access_address <= ADDRESS_SATURATED;
+
+  // Each counter clocks only when it counts. Its gate also opens in reset
+  // and on a clear, because both are synchronous.
   assign increment[0] = 32'(count_issue);
   assign increment[1] = 32'(count_drain);
   assign increment[2] = 32'(count_hazard);
@@ -71,13 +77,13 @@ module cbfp_registers (
 
     cbfp_clock_gate counter_gate (
       .clock       (clk),
-      .enable      (counting[i] || !reset_n),
+      .enable      (counting[i] || counter_clear || !reset_n),
       .test_enable (scan_en),
       .gated_clock (counter_clock)
     );
 
     always_ff @(posedge counter_clock) begin
-      if (!reset_n) begin
+      if (!reset_n || counter_clear) begin
         count <= '0;
       end else begin
         count <= count + increment[i];

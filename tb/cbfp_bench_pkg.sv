@@ -20,10 +20,19 @@ package cbfp_bench_pkg;
   localparam logic [11:0] ADDRESS_HAZARDS = 12'h018;
   localparam logic [11:0] ADDRESS_STALLS = 12'h01C;
   localparam logic [11:0] ADDRESS_SATURATED = 12'h020;
-  localparam logic [31:0] ID_VALUE = {16'hCBF0, 8'h01, 8'(ACCUMULATORS)};
+  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [31:0] ID_VALUE = {16'hCBF0, REVISION, 8'(ACCUMULATORS)};
 
   localparam logic [31:0] CONTROL_ENABLE = 32'h1;
   localparam logic [31:0] CONTROL_CLEAR = 32'h2;
+
+  // Counters, in register order from ISSUED
+  localparam int COUNTERS = 5;
+  localparam int COUNTER_ISSUED = 0;
+  localparam int COUNTER_DRAINS = 1;
+  localparam int COUNTER_HAZARDS = 2;
+  localparam int COUNTER_STALLS = 3;
+  localparam int COUNTER_SATURATED = 4;
 
   // AHB-Lite transfer types and sizes
   localparam logic [1:0] TRANS_IDLE = 2'b00;
@@ -42,6 +51,17 @@ package cbfp_bench_pkg;
   localparam int STALL_BURSTS = 1;
   localparam int STALL_SCRIPT = 2;
   localparam int STALL_LEVEL = 3;
+
+  // Events that the port agent tallies. The first four share the index of the counter that counts them.
+  localparam int EVENT_ISSUED = COUNTER_ISSUED;
+  localparam int EVENT_DRAIN = COUNTER_DRAINS;
+  localparam int EVENT_HAZARD = COUNTER_HAZARDS;
+  localparam int EVENT_HELD = COUNTER_STALLS;
+  localparam int EVENT_SATURATED_ISSUED = 4;
+  localparam int EVENT_SATURATED_RESULT = 5;
+  localparam int EVENT_HAZARD_HELD = 6;
+  localparam int EVENT_TAKEN = 7;
+  localparam int EVENT_KINDS = 8;
 
   // Tables of the port agent, with cases from 0 and hand-built sequences above them
   localparam int OPERATION_SLOTS = 4096;

@@ -25,6 +25,7 @@ module cbfp_port_agent
 
   localparam int DRAIN_SLOTS = 64;
   localparam int SCRIPT_SLOTS = 1024;
+  localparam int EVENT_SLOTS = 8192;
 
   // Vector tables
   logic [OPERATION_BITS-1:0] operations [OPERATION_SLOTS];
@@ -74,6 +75,7 @@ module cbfp_port_agent
   longint drains_expected = 0;
   longint held_total = 0;
   longint unheld_total = 0;
+  longint stalls_expected = 0;
   longint saturated_expected = 0;
   longint first_take_edge = -1;
   longint last_take_edge = -1;
@@ -96,6 +98,12 @@ module cbfp_port_agent
   longint model_issued = 0;
   longint hazard_cycles = 0;
   longint hazard_held_cycles = 0;
+
+  // Running event totals, and their values after each of the last EVENT_SLOTS clk edges.
+  // Issues, drains and hazard cycles are tallied only while model_on is set.
+  longint event_total [EVENT_KINDS];
+  longint event_log [EVENT_KINDS][EVENT_SLOTS];
+  realtime edge_time [EVENT_SLOTS];
 
   // core_stall as sampled one and two edges ago
   logic stall_history [2];
@@ -124,6 +132,8 @@ module cbfp_port_agent
       valid_script[i] = 1'b0;
       stall_script[i] = 1'b0;
     end
+    for (int k = 0; k < EVENT_KINDS; k++)
+      event_total[k] = 0;
   end
 
   function automatic void fail(input string message);
@@ -167,6 +177,7 @@ module cbfp_port_agent
     result_empty[index] = 1'b0;
     if (exponent == expected.exponent[3:0] && data == expected.data) begin
       saturated_expected += expected.saturated;
+      event_total[EVENT_SATURATED_RESULT] += longint'(expected.saturated);
       return;
     end
     if (may_be_empty[index] && exponent == 4'h0 && data == '0) begin
@@ -200,6 +211,7 @@ module cbfp_port_agent
     logic next_stall;
     operation_t taken_operation;
     operation_t offered;
+    result_t drained;
     int slot;
     int latency;
 
@@ -227,6 +239,7 @@ module cbfp_port_agent
         drains_expected = 0;
         held_total = 0;
         unheld_total = 0;
+        stalls_expected = 0;
         saturated_expected = 0;
         model_issued = 0;
         hazard_cycles = 0;
@@ -262,22 +275,34 @@ module cbfp_port_agent
       if (model_on) begin
         if (!held_now) begin
           issue = model_port_valid && (model_port_code == CODE_NOP || !hazard(model_port_accumulator));
-          if (model_port_valid && !issue)
+          if (model_port_valid && !issue) begin
             hazard_cycles++;
+            event_total[EVENT_HAZARD]++;
+          end
           for (int i = 4; i > 0; i--) begin
             history_valid[i] = history_valid[i-1];
             history_accumulator[i] = history_accumulator[i-1];
           end
           history_valid[0] = issue && model_port_code != CODE_NOP;
           history_accumulator[0] = model_port_accumulator;
-          if (issue && model_port_code != CODE_NOP)
+          if (issue && model_port_code != CODE_NOP) begin
             model_issued++;
-          if (issue && model_port_code == CODE_DRAIN)
-            drain_issue_unheld[model_port_drain % DRAIN_SLOTS] = unheld_total + 1;
+            event_total[EVENT_ISSUED]++;
+          end
+          if (issue && model_port_code == CODE_DRAIN) begin
+            slot = model_port_drain % DRAIN_SLOTS;
+            drain_issue_unheld[slot] = unheld_total + 1;
+            event_total[EVENT_DRAIN]++;
+            if (drain_result[slot] >= 0) begin
+              drained = result_t'(results[drain_result[slot]]);
+              event_total[EVENT_SATURATED_ISSUED] += longint'(drained.saturated);
+            end
+          end
           if (issue)
             model_port_valid = 1'b0;
         end else if (model_port_valid && model_port_code != CODE_NOP && hazard(model_port_accumulator)) begin
           hazard_held_cycles++;
+          event_total[EVENT_HAZARD_HELD]++;
         end
         if (take && model_port_valid)
           fail("an operation was taken while the port register held one that does not issue");
@@ -300,8 +325,10 @@ module cbfp_port_agent
           drains_taken++;
           drains_expected++;
         end
-        if (taken_operation.code[2:0] != CODE_NOP)
+        if (taken_operation.code[2:0] != CODE_NOP) begin
           issued_expected++;
+          event_total[EVENT_TAKEN]++;
+        end
         if (first_take_edge < 0)
           first_take_edge = edge_count;
         last_take_edge = edge_count;
@@ -340,6 +367,8 @@ module cbfp_port_agent
 
       held_total += held_now;
       unheld_total += !held_now;
+      stalls_expected += held_now;
+      event_total[EVENT_HELD] += held_now;
       held_previous = held_now;
       stall_history[1] = stall_history[0];
       stall_history[0] = stall_seen;
@@ -371,6 +400,10 @@ module cbfp_port_agent
       endcase
       script_cycle = (script_cycle + 1) % script_length;
     end
+
+    for (int k = 0; k < EVENT_KINDS; k++)
+      event_log[k][edge_count % EVENT_SLOTS] = event_total[k];
+    edge_time[edge_count % EVENT_SLOTS] = $realtime;
 
     #(DRIVE_DELAY);
     op_valid = next_valid;
@@ -492,5 +525,34 @@ module cbfp_port_agent
     script_length = length;
     script_cycle = 0;
   endtask
+
+  // A counter clear with nothing in flight restarts the counts that check_counters reads
+  function automatic void counts_cleared();
+    issued_expected = 0;
+    drains_expected = 0;
+    stalls_expected = 0;
+    saturated_expected = 0;
+    model_issued = 0;
+    hazard_cycles = 0;
+    hazard_held_cycles = 0;
+  endfunction
+
+  // Events after a clk edge
+  function automatic longint events_after(input int kind, input longint from_edge);
+    if (from_edge > edge_count || edge_count - from_edge >= EVENT_SLOTS) begin
+      fail($sformatf("clk edge %0d is outside the event record", from_edge));
+      return 0;
+    end
+    return event_total[kind] - event_log[kind][from_edge % EVENT_SLOTS];
+  endfunction
+
+  // Last clk edge by a given time
+  function automatic longint edge_at(input realtime moment);
+    longint found;
+    found = edge_count;
+    while (found > 0 && edge_count - found < EVENT_SLOTS - 1 && edge_time[found % EVENT_SLOTS] > moment)
+      found--;
+    return found;
+  endfunction
 
 endmodule

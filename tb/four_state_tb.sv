@@ -19,7 +19,7 @@ module four_state_tb;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [11:0] ADDRESS_UNMAPPED = 12'h00C;
   localparam logic [11:0] ADDRESS_ISSUED = 12'h010;
-  localparam logic [31:0] ID_VALUE = 32'hCBF0_0110;
+  localparam logic [31:0] ID_VALUE = 32'hCBF0_0210;
 
   // clocks and resets
   logic clk = 1'b0;

@@ -1,96 +1,0 @@
-{
-  "top": "cbfp_array",
-  "files": [
-    "build/counter_clear/rtl/cbfp_clock_gate.sv",
-    "build/counter_clear/rtl/cbfp_accumulator_file.sv",
-    "build/counter_clear/rtl/cbfp_ahb.sv",
-    "build/counter_clear/rtl/cbfp_align.sv",
-    "build/counter_clear/rtl/cbfp_align_control.sv",
-    "build/counter_clear/rtl/cbfp_exponent.sv",
-    "build/counter_clear/rtl/cbfp_sync.sv",
-    "build/counter_clear/rtl/cbfp_handshake.sv",
-    "build/counter_clear/rtl/cbfp_registers.sv",
-    "build/counter_clear/rtl/cbfp_reset_sync.sv",
-    "build/counter_clear/rtl/cbfp_result.sv",
-    "build/counter_clear/rtl/cbfp_sequencer.sv",
-    "build/counter_clear/rtl/cbfp_drain_round.sv",
-    "build/counter_clear/rtl/cbfp_carry_save_adder.sv",
-    "build/counter_clear/rtl/cbfp_multiplier.sv",
-    "build/counter_clear/rtl/cbfp_product_sum.sv",
-    "build/counter_clear/rtl/cbfp_saturating_add.sv",
-    "build/counter_clear/rtl/cbfp_sign_count.sv",
-    "build/counter_clear/rtl/cbfp_tile.sv",
-    "build/counter_clear/rtl/cbfp_tracking.sv",
-    "build/counter_clear/rtl/cbfp_array.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.017,
-      "target_ns": 1.017
-    },
-    {
-      "port": "hclk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "hresetn",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "cbfp_array_tb",
-    "files": [
-      "build/counter_clear/tb/cbfp_bench_pkg.sv",
-      "build/counter_clear/tb/cbfp_ahb_master.sv",
-      "build/counter_clear/tb/cbfp_port_agent.sv",
-      "build/counter_clear/tb/cbfp_array_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 5,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=random +case=random1 +seed=1",
-      "+test=random +case=random2 +seed=2",
-      "+test=extremes",
-      "+test=ahb",
-      "+test=reset_compute",
-      "+test=reset_fabric",
-      "+test=reset_cross +seed=3",
-      "+test=stall_ready",
-      "+test=clear",
-      "+test=counter_clear"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/cbfp_model.py",
-  "macros": [
-    "cbfp_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/cbfp_array/config.mk",
-    "sdc": [
-      "constraints/cbfp_array.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -17,6 +17,16 @@ result registers in the south strip (`counter-clear-2`). The 11 gates that
 the ECO added are in `runs/counter_clear_cells.png`, and the routed tile,
 unchanged since release 1.0, in `runs/cbfp_tile_routed.png`.
 
+## Work in progress: release 1.2
+
+The head is the power recovery respin, release 1.2, which rebuilds both
+levels from RTL with release 1.1's function. Its RTL and bench are release
+1.1's, with the counter clear patches folded into `rtl/` and `tb/`, and
+`make signoff` builds the tile and the top from RTL. Nothing at the head is
+signed off yet. Release 1.1 builds at commit ad212a3 and release 1.0 at
+b0e39d1, each with `make signoff` in a clean checkout of its commit, as
+described below.
+
 ## Release 1.1: the counter clear ECO
 
 Release 1.1 changes the top's function as an ECO on release 1.0's signed-off
