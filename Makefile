@@ -54,7 +54,8 @@ tile-floorplan: tile-synth pins
 	  $(tile) do-floorplan
 
 tile-place: tile-floorplan
-	$(stage) $(tile_results)/3_place.odb $(tile_results)/2_floorplan.odb $(tile_settings) flow/cbfp_tile/place.tcl -- \
+	$(stage) $(tile_results)/3_place.odb $(tile_results)/2_floorplan.odb $(tile_settings) flow/cbfp_tile/detail_place.tcl \
+	  flow/cbfp_tile/place.tcl flow/lib/spares.tcl -- \
 	  $(tile) do-place
 
 # Each view is written in a session of its own corner, since with both
@@ -94,7 +95,7 @@ array-floorplan: array-synth pins
 
 array-place: array-floorplan
 	$(stage) $(array_results)/3_place.odb $(array_results)/2_floorplan.odb $(array_settings) flow/cbfp_array/place.tcl \
-	  flow/cbfp_array/global_place.tcl flow/cbfp_array/detail_place.tcl $(tile_views) -- \
+	  flow/cbfp_array/global_place.tcl flow/cbfp_array/detail_place.tcl flow/lib/spares.tcl $(tile_views) -- \
 	  $(array) do-place
 
 array-report: array-place
@@ -160,17 +161,26 @@ tile_logs = build/cbfp_tile/logs/asap7/cbfp_tile/base
 tile_step = $(tile_backend) run RUN_SCRIPT=flow/cbfp_tile/$(1).tcl RUN_LOG_NAME_STEM=$(2) OR_ARGS='-metrics $(tile_logs)/$(2).json'
 tile_backend_settings = $(tile_settings) flow/cbfp_tile/backend.mk
 
-.PHONY: tile-scan tile-grt tile-route tile-final tile-scan-check tile-routed-picture tile-signoff
+.PHONY: tile-scan tile-power tile-grt tile-route tile-final tile-scan-check tile-routed-picture tile-signoff
 
 tile-scan: tile-place
 	$(stage) $(tile_results)/3_6_scan.odb $(tile_results)/3_place.odb $(tile_backend_settings) flow/cbfp_tile/scan.tcl \
-	  flow/lib/scan.tcl -- \
+	  flow/lib/scan.tcl flow/lib/spares.tcl -- \
 	  $(call tile_step,scan,3_6_scan)
 
 tile-cts: tile-scan
 	$(stage) $(tile_results)/4_cts.odb $(tile_results)/3_6_scan.odb $(tile_backend_settings) flow/cbfp_tile/clock_tree.tcl \
 	  flow/cbfp_tile/clock.tcl -- \
 	  $(call tile_step,clock_tree,4_1_cts)
+
+# Workload power of the clock-tree database at sign-off's corner, to judge a
+# change before routing. The activity is sign-off's gate-level run of the
+# workload, which fits only a database of the netlist that it simulated.
+POWER_ACTIVITY ?= build/signoff/cbfp_tile/activity/activity.tcl
+
+tile-power: tile-cts
+	$(tile_backend) run RUN_SCRIPT=scripts/estimate_power.tcl RUN_LOG_NAME_STEM=power_4_cts POWER_STAGE=4_cts \
+	  POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY))
 
 tile-grt: tile-cts
 	$(stage) $(tile_results)/5_1_grt.odb $(tile_results)/4_cts.odb $(tile_backend_settings) -- \
@@ -221,7 +231,7 @@ array-tile-views:
 
 array-scan: array-place array-tile-views
 	$(stage) $(array_results)/3_6_scan.odb $(array_results)/3_place.odb $(array_backend_settings) flow/cbfp_array/scan.tcl \
-	  flow/lib/scan.tcl $(array_views) -- \
+	  flow/lib/scan.tcl flow/lib/spares.tcl $(array_views) -- \
 	  $(call array_step,scan,3_6_scan)
 
 array-clock: array-scan

@@ -80,7 +80,9 @@ Counter clear ECO
 
 The plan for the counter clear (register revision 0x02) was worked through
 in the same way before the ECO was built, against the released RTL and
-layout. Each row is a case that broke the plan as it stood.
+layout. Each row is a case that broke the plan as it stood. The ECO's
+scripts are those of release 1.1 (commit ad212a3). Release 1.2 carries
+the change in its RTL.
 
 ====  ============================================  ========  ============================================  ==================================
 Id    Failing case                                  Severity  Fix                                           Covered by
@@ -105,4 +107,51 @@ E4    With one write per counter, the five          minor     A write to any cou
       while the array issues one operation per
       cycle, so ratios between counters are off
       by as much.
+====  ============================================  ========  ============================================  ==================================
+
+Power recovery respin
+---------------------
+
+The plan for release 1.2 (at least 10% less power on the workload, with
+spare cells, and release 1.1's function) was worked through in the same way
+against the released RTL, layout and budgets before the RTL changed.
+
+====  ============================================  ========  ============================================  ==================================
+Id    Failing case                                  Severity  Fix                                           Covered by
+====  ============================================  ========  ============================================  ==================================
+P1    Holding the multipliers on a rotate-add,      serious   Only what an operation ignores is held: B on  the bench on RTL and both levels'
+      the alignment shifters on a drain and the               a rotate-add or drain, and the multipliers'   netlists, ``test=rotate``,
+      rounding path on updates breaks the                     inputs on a rotate-add behind a rotation      ``test=stall`` and ``test=reset``
+      function. A rotate-add uses the multipliers             path beside them. The stored-side shifter     (``tb/cbfp_operand_hold_tb.sv``),
+      (B forced to a power of two), so after a                and the rounding path are not held.           mutants on the new enables and
+      multiply-add it adds the old product again,                                                           the rotation mux
+      and the drain's shift and the rounding read
+      the shifter and the adder's input.
+P2    The first plan's gating levers save nothing,  serious   The levers come from what release 1.1         ``runs/power-breakdown.rst``, and
+      because every stage is already gated and                lacks: B held, the rotation path, the clock   each lever's gain at the tree in
+      the workload updates in nearly every cycle.             tree, sizing and placement. The array's       ``runs/tile-lever-trials.rst``
+      Its budgets gave 16 x 7.00 + 9.77 =                     120.8 mW is the goal, and the tile's budget
+      121.8 mW, over the 120.8 mW goal.                       (6.94 mW) comes from the breakdown.
+P3    Gating the R entry register and its copies    serious   They stay on the free clock with an enable,   sign-off's setup slack and clock
+      clocked them up to 140 ps late and cost the             and the top's leaf buffers stay at the        slew at the top, and flat timing
+      far tile 24.5 ps of setup, and a tree built             middle of their flops.                        into tile (3, 3)
+      from the gates' places gave 226 ps of clock
+      slew.
+P4    A tied, unchained spare flop fails the        serious   Spares are named ``spare_gNN_``, and the      each changed script seen to fail
+      floorplan and scan check, the stitcher, the             stitcher, chain description, shift            on an unchained functional flop;
+      shift simulation (every SDFH in the chain               simulation, floorplan check and skew          scan shift and final targets on
+      file) and the skew script, 12 flops per                 scripts pass over that prefix with the        release 1.2
+      tile and 192 in the tiles.                              reason beside the skip.
+P5    Twelve groups of 1.04 um2 take the tile's     minor     The band bounds the net area change, and      final targets on release 1.2
+      57.3% to about 57.57%, over 57.5%, and                  groups lose cells before the tile loses
+      downsizing beyond about 49 um2 falls below              groups.
+      56.5%.
+P6    A B hold in the strip's input register        minor     B is held at T1, where the registered         sign-off's setup slack on the new
+      needs an enable from ``op_code``, which                 opcode decides it in time.                    enable paths
+      arrives 410 ps into the cycle, at gates 310
+      um along the strip.
+P7    The +5 ps floor named no measure, and         minor     The floor is on sign-off's setup and hold     goals in both levels'
+      release 1.1's top reads +4.9 ps of shift                slack at each level and on flat timing.       configurations; flat timing
+      hold at FF on the hand-off views and +5.3
+      ps in sign-off.
 ====  ============================================  ========  ============================================  ==================================

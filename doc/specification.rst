@@ -72,7 +72,7 @@ components are exact integers:
   ``(-a_r, -a_i)`` or ``(a_i, -a_r)``, each times ``2^15``, so that the
   product's scale is that of a multiply by 1.0 at ``e_b = 0``
 
-Rotation and conjugation are formed at product width, never in 16 bits,
+Rotation and conjugation are formed at 17 bits or more, never in 16 bits,
 because ``-(-2^15)`` does not fit 16 bits. The largest magnitude is
 ``2^31`` (``(-2^15)(-2^15) + (-2^15)(-2^15)``), which 33 bits hold. Rotate
 and no-operation codes read no ``B``.
@@ -183,12 +183,13 @@ accepted at edge 0 and issues at edge 1 at the earliest.
 Stage  Where  Work before the register
 =====  =====  ===========================================================
 P      top    operand port register (operands, exponents, code, index)
-T1     tile   wires from P through the feedthroughs; lane operands and
-              broadcast control registered
+T1     tile   wires from P through the feedthroughs; lane operands (on a
+              multiply-add) or A with its components in rotated order (on
+              a rotate-add), and broadcast control registered
 M1     tile   Booth recoding, partial products, first compression of the
-              four multipliers
-M2     tile   final compression, complex sums, carry-propagate add;
-              ``d = e_p - F_k``
+              four multipliers; the rotated A negated at 17 bits
+M2     tile   final compression, complex sums, carry-propagate add, or the
+              rotated A times ``2^15``; ``d = e_p - F_k``
 R      tile   accumulator read, ``F'``, both shift amounts, drain shift
 S      tile   alignment shifters, or the drain's shift with guard and
               sticky bits
@@ -481,6 +482,108 @@ The rows of the top's channels stop 1.35 um from the tiles, while its
 straps stop at the tiles' 1 um halo. With both at 1 um the outermost rail
 of each channel had no via to the M5 straps, and the clock buffers on it
 drew 2.83% of VSS drop in ``array-route-2``.
+
+Workload power
+--------------
+
+Power is sign-off's figure on the bench's workload (1,200 operations in
+1,200 cycles), whole, at the typical corner. Release 1.1 drew 134.25 mW
+per array, 16 tiles of 7.782 mW and 9.737 mW in the top's own logic, and
+release 1.2 must draw at most 120.8 mW. With the top's own logic as it
+was, each tile may draw (120.8 - 9.737) / 16 = 6.94 mW, 10.8% less than
+before. The breakdown by unit is in ``runs/power-breakdown.rst``. In the
+tile the multipliers led with 28%, then the clock tree with 19%, the
+alignment shifters with 15% and the accumulator file with 12%. Leakage is
+0.02 mW a tile, so the work is on dynamic power.
+
+Release 1.1 already gated every stage on its valid bit, but the workload
+issues an update in almost every cycle, so those gates were open nearly
+all the time. The levers below remove work that an operation does not
+need, and cost in the clock tree and in oversized cells.
+
+Held operands
+~~~~~~~~~~~~~
+
+About 870 of the workload's operations ignore B (745 rotate-adds and the
+drains). A rotate-add used to go through the multipliers with B forced to
+``-2^15`` in one component, so the multipliers' inputs changed on nearly
+every cycle. Now the multipliers' operand registers at T1 load only on a
+multiply-add, and a rotate-add takes a path of its own. T1 registers A
+with its components in rotated order (swapped for ``±j``), M1 negates them
+at 17 bits where the rotation asks, and M2 takes the rotated A times
+``2^15`` in place of the complex product. The multipliers, their M1
+registers and the product sums then hold their last multiply-add through
+rotate-adds and drains, and their outputs are simply not selected. The
+mux adds no delay of note at M2, which had about 300 ps of slack.
+
+The registered opcode decides both loads, and it arrives at the tile
+within the 0.3 ns input budget of ``ctl_code``. B cannot be held earlier.
+P loads its data on ``op_ready`` alone, because ``op_code`` arrives 410 ps
+into the cycle and could not reach a load enable spread along the strip
+(see Stall). B therefore still crosses the strip and the feedthroughs on
+every operation, which the breakdown puts at 4.04 mW per array.
+
+Two parts cannot hold. A drain needs the stored-side shifter of the
+alignment unit for its renormalizing shift, and the rounding path reads the
+adder's input, so neither unit idles on an update or a drain.
+
+The rotation path costs 68 flops and about 56 um2 of cells after
+synthesis, which the tree and sizing below more than give back. At the
+clock tree the tile's workload power fell from 7.763 to 6.149 mW with
+the release's tree (``tile-lever-trials``).
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.1's tile tree had 272 BUFx16f buffers, which drew 1.42 of the
+tile's 1.49 mW of clock power, with 9 to 13 flops on most leaves. The tile
+now builds its tree from BUFx4 and BUFx6f with a BUFx10 root on each net,
+and without the builder's dummy loads. The tree then draws 0.88 mW, and
+the flops arrive over 38.7 ps at SS against 24.7 ps with the old tree.
+BUFx6f roots gave 78 ps of slew at the branch inputs, and BUFx16f roots
+50 ps behind the ICGx1 gates. The R entry register and its column copies
+stay on the top's free clock with an enable, and the top's leaf buffers
+stay at the middle of their flops (see Clocks).
+
+Sizing
+~~~~~~
+
+After the tree, the tile's cells with slack to spare are downsized or
+moved to RVT (``repair_timing -recover_power``), and the paths that this
+takes below a floor of +30 ps are repaired back to it. The recovery works
+by slack alone and cannot take high-activity nets first. It took the tile
+from 5.674 to 5.512 mW at the tree and freed 0.40 points of utilization,
+with SLVT at 1.9% of cells. The top keeps its release 1.1 sizing, since its
+setup slack was +5.0 ps.
+
+Placement
+~~~~~~~~~
+
+The tile's upper east part stays empty. The placer spreads cells at a
+target density of 0.65 against a utilization of 57%, and puts the spare
+space where no pins pull. The pins sit on the south and north edges and at
+mid-height on the west, and none on the east, so the space gathers there.
+Filling it would move cells away from the south-to-north data path and
+lengthen the operand and product nets, so the settings stay as they are.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for a later metal-only ECO. They are placed
+after global placement, with inputs tied low through a TIELO cell of the
+group and outputs open, and are dont_touch except the flop, which the tree
+builder must be free to see. The tile has 12 groups on a 4 by 3 grid, about
+one to 20 x 20 um. Two kinds of about 1 um2 alternate like a chessboard,
+since a group of every cell would take 1.7 um2 and 12 of them 0.45 points
+of the utilization band. One kind has a flop, a BUFx16f (60 loads of
+0.6 fF within 60 ps of slew at SS), an inverter, a BUFx2, a NAND2 and an
+AO21. The other has an INVx4, a BUFx2, NAND2, NOR2, AND2, OR2, AO21, AOI22,
+OAI22 and AO32, which covers the gates that the counter clear ECO needed.
+Every spare is named ``spare_gNN_`` after its group. The scan stitcher,
+the chain description, the scan shift simulation, the floorplan and scan
+check and the skew scripts pass over that prefix, since a spare flop has
+its clock, data and scan pins tied low until an ECO uses it. Each of them
+still fails on an unchained functional flop.
 
 Scan
 ----

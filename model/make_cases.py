@@ -551,6 +551,232 @@ def extremes(case):
         case.issue(DRAIN, acc)
 
 
+# operand hold and the rotation path
+
+HOLD_COMPONENTS = (-0x8000, 0x7FFF, -1, 0, 1)
+HOLD_PAIRS = [(real, imag) for real in HOLD_COMPONENTS for imag in HOLD_COMPONENTS]
+SMALL_PAIRS = [(real, imag) for real in (-1, 0, 1) for imag in (-1, 0, 1)]
+LARGE_PAIRS = [(real, imag) for real in (-0x8000, 0x7FFF, 0) for imag in (-0x8000, 0x7FFF, 0)]
+HOLD_STALL_OPERATIONS = 9
+HOLD_RESET_OPERATIONS = 11
+HOLD_ACCUMULATORS = 12
+
+
+def lanes_of(pairs):
+    return pack_vector((list(pairs) * LANES)[:LANES])
+
+
+class Schedule:
+    """Blocks of operations on named slots, each slot on the least recently used free accumulator.
+
+    A block's operations issue back to back and keep the reuse distance
+    themselves. Every slot still holding a sum is drained at the end of its
+    block, with no-operations ahead of a drain where the distance needs them.
+    """
+
+    def __init__(self, case, rng):
+        self.case = case
+        self.rng = rng
+        self.order = list(range(case.model.accumulators))
+        self.recent = []
+
+    def noise(self):
+        return self.rng.getrandbits(32 * LANES)
+
+    def issue(self, code, acc, a_exp=None, b_exp=None, a_data=None, b_data=None):
+        if acc is not None and acc in self.recent:
+            raise AssertionError("accumulator %d reused within %d issues" % (acc, REUSE_DISTANCE - 1))
+        if acc is not None:
+            self.order.remove(acc)
+            self.order.append(acc)
+        if a_exp is None:
+            a_exp, b_exp, a_data, b_data = self.rng.randrange(16), self.rng.randrange(16), self.noise(), self.noise()
+        field = self.rng.randrange(self.case.model.accumulators) if acc is None else acc
+        self.case.issue(code, field, a_exp, b_exp, a_data, b_data)
+        self.recent = (self.recent + [acc])[-(REUSE_DISTANCE - 1):]
+
+    def block(self, operations):
+        """operations are (code, slot, a_exp, b_exp, a_data, b_data), (DRAIN, slot) or (NO_OPERATION,)."""
+        slots = {}
+        holding = []
+        for operation in operations:
+            code = operation[0]
+            if code == NO_OPERATION:
+                self.issue(NO_OPERATION, None)
+                continue
+            slot = operation[1]
+            if slot not in slots:
+                free = [acc for acc in self.order if acc not in self.recent and acc not in slots.values()]
+                if not free:
+                    raise AssertionError("no free accumulator for slot %s" % slot)
+                slots[slot] = free[0]
+            if code == DRAIN:
+                self.issue(DRAIN, slots.pop(slot))
+                if slot in holding:
+                    holding.remove(slot)
+                continue
+            a_exp, b_exp, a_data, b_data = operation[2:]
+            if code in ROTATIONS:
+                b_data = self.noise()
+            self.issue(code, slots[slot], a_exp, b_exp, a_data, b_data)
+            if slot not in holding:
+                holding.append(slot)
+        for slot in holding:
+            while slots[slot] in self.recent:
+                self.issue(NO_OPERATION, None)
+            self.issue(DRAIN, slots[slot])
+
+
+def hold_rotation_blocks(rng):
+    """Every rotation of every pair of full-scale, unit and zero components, behind a multiply-add."""
+    blocks = []
+    tables = [HOLD_PAIRS[:16], HOLD_PAIRS[16:] + HOLD_PAIRS[:7], SMALL_PAIRS, LARGE_PAIRS]
+    for a_exp in (0, 11):
+        for code in ROTATIONS:
+            block = [(MULTIPLY_ADD, "product", rng.randrange(16), rng.randrange(16), rng.getrandbits(32 * LANES),
+                      rng.getrandbits(32 * LANES))]
+            block += [(code, index, a_exp, 0, lanes_of(table), 0) for index, table in enumerate(tables)]
+            blocks.append(block)
+    return blocks
+
+
+def hold_sequence_blocks(rng):
+    """Multiply-adds around rotate-adds with one operand kept and the other changed."""
+    blocks = []
+    turn = 0
+    for first in (MULTIPLY_ADD, CONJUGATE_MULTIPLY_ADD):
+        for second in (MULTIPLY_ADD, CONJUGATE_MULTIPLY_ADD):
+            a1, a2, a3, b1, b3 = (random_vector(rng) for _ in range(5))
+            rotations = [ROTATIONS[(turn + step) % 4] for step in range(4)]
+            turn += 1
+            e = [rng.randrange(9) for _ in range(8)]
+            blocks += [
+                # same B, A changed
+                [(first, 0, e[0], e[1], a1, b1), (rotations[0], 1, e[2], 0, a2, 0), (second, 2, e[3], e[1], a3, b1)],
+                # same A, B changed
+                [(first, 0, e[0], e[1], a1, b1), (rotations[1], 1, e[2], 0, a2, 0), (second, 2, e[0], e[4], a1, b3)],
+                # two rotate-adds between
+                [(first, 0, e[0], e[1], a1, b1), (rotations[2], 1, e[2], 0, a2, 0), (rotations[3], 2, e[5], 0, a3, 0),
+                 (second, 3, e[6], e[1], a2, b1)],
+                # the rotate-add's A taken by the next multiply-add
+                [(first, 0, e[0], e[1], a1, b1), (rotations[0], 1, e[2], 0, a2, 0), (second, 2, e[2], e[7], a2, b3)],
+                # rotate-adds around a multiply-add
+                [(rotations[1], 0, e[5], 0, a3, 0), (first, 1, e[0], e[1], a1, b1), (rotations[2], 2, e[6], 0, a2, 0),
+                 (second, 3, e[0], e[4], a1, b3)],
+            ]
+    return blocks
+
+
+def hold_run_blocks(rng):
+    """Long runs of rotate-adds between multiply-adds, six accumulators deep."""
+    blocks = []
+    for first, second in ((MULTIPLY_ADD, CONJUGATE_MULTIPLY_ADD), (CONJUGATE_MULTIPLY_ADD, MULTIPLY_ADD)):
+        a1, a2, b1, b2 = (random_vector(rng) for _ in range(4))
+        block = [(first, "m0", rng.randrange(9), rng.randrange(9), a1, b1)]
+        rotated = 0
+        for run, closing in ((24, (first, "m1", rng.randrange(9), rng.randrange(9), a2, b1)),
+                             (11, (second, "m2", rng.randrange(9), rng.randrange(9), a1, b2))):
+            for _ in range(run):
+                block.append((rng.choice(ROTATIONS), rotated % 6, rng.randrange(16), 0, random_vector(rng), 0))
+                rotated += 1
+            block.append(closing)
+        blocks.append(block)
+    return blocks
+
+
+def hold_drain_blocks(rng):
+    """Drains between multiply-adds and rotate-adds, of sums and of empty accumulators."""
+    a1, a2, a3, a4, b1, b2 = (random_vector(rng) for _ in range(6))
+    fillers = [(MULTIPLY_ADD if index % 2 else ROTATE_PLUS_J, "f%d" % index, 3, 4, random_vector(rng), b2)
+               for index in range(5)]
+    return [
+        [(ROTATE_MINUS_ONE, "q", 5, 0, a4, 0)] + fillers + [
+            (MULTIPLY_ADD, 0, 2, 3, a1, b1), (DRAIN, "q"), (ROTATE_PLUS_ONE, 1, 6, 0, a2, 0),
+            (MULTIPLY_ADD, 2, 4, 3, a3, b1), (DRAIN, "f0"), (DRAIN, "f1"), (ROTATE_MINUS_J, 3, 0, 0, a1, 0),
+            (CONJUGATE_MULTIPLY_ADD, 4, 4, 5, a3, b2), (DRAIN, "f2"), (MULTIPLY_ADD, 5, 1, 1, a2, b2)],
+        [(MULTIPLY_ADD, 0, 7, 1, a2, b2), (DRAIN, "empty0"), (ROTATE_PLUS_J, 1, 9, 0, a3, 0),
+         (MULTIPLY_ADD, 2, 7, 1, a1, b2), (DRAIN, "empty1"), (DRAIN, "empty2"), (ROTATE_MINUS_ONE, 3, 2, 0, a4, 0),
+         (CONJUGATE_MULTIPLY_ADD, 4, 2, 2, a1, b1)],
+        [(ROTATE_PLUS_ONE, 0, 15, 0, lanes_of(LARGE_PAIRS), 0), (DRAIN, "empty0"),
+         (MULTIPLY_ADD, 1, 0, 0, lanes_of(LARGE_PAIRS), lanes_of(HOLD_PAIRS)), (DRAIN, "empty1"),
+         (ROTATE_MINUS_J, 2, 0, 0, lanes_of(SMALL_PAIRS), 0)],
+    ]
+
+
+def hold_bubble_blocks(rng):
+    """No-operations between multiply-adds and rotate-adds."""
+    a1, a2, a3, b1, b2 = (random_vector(rng) for _ in range(5))
+    nop = (NO_OPERATION,)
+    return [
+        [(MULTIPLY_ADD, 0, 3, 3, a1, b1), nop, (ROTATE_PLUS_J, 1, 6, 0, a2, 0), nop, nop,
+         (MULTIPLY_ADD, 2, 3, 3, a3, b1), nop, (ROTATE_MINUS_ONE, 3, 0, 0, a1, 0),
+         (ROTATE_MINUS_J, 4, 12, 0, a3, 0), nop, (CONJUGATE_MULTIPLY_ADD, 5, 3, 2, a3, b2)],
+        [(ROTATE_PLUS_ONE, 0, 4, 0, a3, 0), nop, (CONJUGATE_MULTIPLY_ADD, 1, 5, 5, a2, b2), nop, nop, nop,
+         (ROTATE_PLUS_J, 2, 1, 0, a1, 0), (MULTIPLY_ADD, 3, 5, 5, a1, b2)],
+    ]
+
+
+def hold_rotate(case, rng):
+    schedule = Schedule(case, rng)
+    blocks = hold_rotation_blocks(rng) + hold_sequence_blocks(rng) + hold_run_blocks(rng)
+    blocks += hold_drain_blocks(rng) + hold_bubble_blocks(rng)
+    for block in blocks:
+        schedule.block(block)
+
+
+HOLD_PATTERNS = (
+    (MULTIPLY_ADD, "rotate", MULTIPLY_ADD),
+    ("rotate", MULTIPLY_ADD, "rotate"),
+    ("rotate", "rotate", CONJUGATE_MULTIPLY_ADD),
+    (CONJUGATE_MULTIPLY_ADD, "rotate", "rotate"),
+    (MULTIPLY_ADD, CONJUGATE_MULTIPLY_ADD, "rotate"),
+)
+
+
+def hold_segments(case, schedule, block, operations):
+    """Issues one segment, which the bench finds by its fixed length."""
+    first = len(case.operations)
+    schedule.block(block)
+    if len(case.operations) - first != operations:
+        raise AssertionError("%s segment of %d operations, not %d" % (case.name, len(case.operations) - first, operations))
+
+
+def hold_stall(case, rng):
+    """Segments of three updates, three no-operations and three drains, with the patterns in turn."""
+    schedule = Schedule(case, rng)
+    for segment in range(6 * len(HOLD_PATTERNS)):
+        pattern = HOLD_PATTERNS[segment % len(HOLD_PATTERNS)]
+        a = [random_vector(rng) for _ in pattern]
+        b = [random_vector(rng) for _ in pattern]
+
+        # the third update keeps the first one's A or B, in turn
+        if segment // len(HOLD_PATTERNS) % 2:
+            b[2] = b[0]
+        else:
+            a[2] = a[0]
+        block = []
+        for slot, code in enumerate(pattern):
+            if code == "rotate":
+                code = ROTATIONS[(segment + slot) % 4]
+            block.append((code, slot, rng.randrange(9), rng.randrange(9), a[slot], b[slot]))
+        hold_segments(case, schedule, block, HOLD_STALL_OPERATIONS)
+
+
+def hold_reset(case, rng):
+    """Segments that open with a multiply-add, as the first operation after a compute reset."""
+    schedule = Schedule(case, rng)
+    codes = (MULTIPLY_ADD, "rotate", MULTIPLY_ADD, ROTATE_MINUS_ONE, CONJUGATE_MULTIPLY_ADD)
+    for segment in range(8):
+        a = [random_vector(rng) for _ in codes]
+        b = [random_vector(rng) for _ in codes]
+
+        # the second multiply-add takes the rotate-add's A, the conjugate one the first one's B
+        a[2], b[4] = a[1], b[0]
+        block = [(ROTATIONS[segment % 4] if code == "rotate" else code, slot, rng.randrange(9), rng.randrange(9),
+                  a[slot], b[slot]) for slot, code in enumerate(codes)]
+        hold_segments(case, schedule, block, HOLD_RESET_OPERATIONS)
+
+
 # cases
 
 def build_cases(accumulators):
@@ -560,6 +786,13 @@ def build_cases(accumulators):
     random_case(cases[2], random.Random(2002), 500, accumulators)
     extremes(cases[3])
     reset_case(cases[4], random.Random(4001))
+
+    # The hold cases issue up to 12 updates and drains back to back on distinct accumulators.
+    if accumulators >= HOLD_ACCUMULATORS:
+        for name, generate, seed in (("hold_rotate", hold_rotate, 5001), ("hold_stall", hold_stall, 5002),
+                                     ("hold_reset", hold_reset, 5003)):
+            cases.append(Case(name, accumulators))
+            generate(cases[-1], random.Random(seed))
     return cases
 
 

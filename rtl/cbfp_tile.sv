@@ -1,12 +1,12 @@
 // One lane of the CBFP array
 //
-// The tile forms the complex product of its operand pair (or rotates A),
-// aligns the product and the addressed accumulator to a common frame, adds
-// them with saturation and writes the sum back, then counts the sum's
-// redundant sign bits for the top's block exponent. A drain shifts the
-// accumulator to the result exponent and rounds it straight onto the result
-// slot. The stages are T1, M1, M2, R, S, D and L, and all of them hold while
-// the second stall register is set.
+// The tile forms the complex product of its operand pair, or rotates A on a
+// path of its own beside the multipliers, aligns the product and the
+// addressed accumulator to a common frame, adds them with saturation and
+// writes the sum back, then counts the sum's redundant sign bits for the
+// top's block exponent. A drain shifts the accumulator to the result exponent
+// and rounds it straight onto the result slot. The stages are T1, M1, M2, R,
+// S, D and L, and all of them hold while the second stall register is set.
 
 module cbfp_tile #(
   parameter int ACCUMULATORS = 16,
@@ -55,6 +55,8 @@ module cbfp_tile #(
 
   // Stage valid bits
   logic issue_update;
+  logic issue_multiply;
+  logic issue_rotate;
   logic issue_drain;
   logic advance_clock;
   logic t1_update;
@@ -69,6 +71,8 @@ module cbfp_tile #(
   logic d_update;
 
   assign issue_update = ctl_valid & (ctl_code[2] | ~ctl_code[1]);
+  assign issue_multiply = ctl_valid & ~ctl_code[2] & ~ctl_code[1];
+  assign issue_rotate = ctl_valid & ctl_code[2];
   assign issue_drain = ctl_valid & (ctl_code == 3'b010);
 
   cbfp_clock_gate advance_gate (
@@ -106,26 +110,22 @@ module cbfp_tile #(
     end
 
   // T1: operands and control
-  logic        rotate;
-  logic [15:0] operand_b_real;
-  logic [15:0] operand_b_imag;
-  logic        t1_update_clock;
-  logic        t1_operation_clock;
-  logic [15:0] t1_a_real;
-  logic [15:0] t1_a_imag;
-  logic [15:0] t1_b_real;
-  logic [15:0] t1_b_imag;
-  logic        t1_negate_by_real;
-  logic        t1_negate_imag_imag;
-  logic        t1_negate_real_imag;
-  logic [4:0]  t1_exp;
+  logic          t1_update_clock;
+  logic          t1_multiply_clock;
+  logic          t1_rotate_clock;
+  logic          t1_operation_clock;
+  logic          t1_rotate;
+  logic [4:0]    t1_exp;
+  logic [15:0]   t1_a_real;
+  logic [15:0]   t1_a_imag;
+  logic [15:0]   t1_b_real;
+  logic [15:0]   t1_b_imag;
+  logic          t1_conjugate;
+  logic [15:0]   t1_rotated_real;
+  logic [15:0]   t1_rotated_imag;
+  logic          t1_negate_rotated_real;
+  logic          t1_negate_rotated_imag;
   logic [IB-1:0] t1_acc;
-
-  // A rotation multiplies A by -2^15 in one component of B, and the products
-  // are negated where the code needs a positive or conjugated term.
-  assign rotate = ctl_code[2];
-  assign operand_b_real = rotate ? {~ctl_code[0], 15'd0} : south_b[15:0];
-  assign operand_b_imag = rotate ? {ctl_code[0], 15'd0} : south_b[31:16];
 
   // ctl_valid is never high before a held edge, so these gates need no hold term.
   cbfp_clock_gate t1_update_gate (
@@ -133,6 +133,20 @@ module cbfp_tile #(
     .enable      (issue_update),
     .test_enable (scan_en),
     .gated_clock (t1_update_clock)
+  );
+
+  cbfp_clock_gate t1_multiply_gate (
+    .clock       (clk),
+    .enable      (issue_multiply),
+    .test_enable (scan_en),
+    .gated_clock (t1_multiply_clock)
+  );
+
+  cbfp_clock_gate t1_rotate_gate (
+    .clock       (clk),
+    .enable      (issue_rotate),
+    .test_enable (scan_en),
+    .gated_clock (t1_rotate_clock)
   );
 
   cbfp_clock_gate t1_operation_gate (
@@ -143,14 +157,26 @@ module cbfp_tile #(
   );
 
   always_ff @(posedge t1_update_clock) begin
+    t1_rotate <= ctl_code[2];
+    t1_exp <= ctl_exp;
+  end
+
+  // The multipliers' operands load only on a multiply-add, so that they hold
+  // through rotate-adds and drains, which read no B.
+  always_ff @(posedge t1_multiply_clock) begin
     t1_a_real <= south_a[15:0];
     t1_a_imag <= south_a[31:16];
-    t1_b_real <= operand_b_real;
-    t1_b_imag <= operand_b_imag;
-    t1_negate_by_real <= ctl_code == 3'b100;
-    t1_negate_imag_imag <= (ctl_code == 3'b000) | (ctl_code == 3'b111);
-    t1_negate_real_imag <= (ctl_code == 3'b001) | (ctl_code == 3'b101);
-    t1_exp <= ctl_exp;
+    t1_b_real <= south_b[15:0];
+    t1_b_imag <= south_b[31:16];
+    t1_conjugate <= ctl_code[0];
+  end
+
+  // Rotation by j swaps the components, and by -1 or -j negates one or both.
+  always_ff @(posedge t1_rotate_clock) begin
+    t1_rotated_real <= ctl_code[0] ? south_a[31:16] : south_a[15:0];
+    t1_rotated_imag <= ctl_code[0] ? south_a[15:0] : south_a[31:16];
+    t1_negate_rotated_real <= ctl_code[0] ^ ctl_code[1];
+    t1_negate_rotated_imag <= ctl_code[1];
   end
 
   always_ff @(posedge t1_operation_clock)
@@ -166,7 +192,12 @@ module cbfp_tile #(
   logic [32:0]   imag_real_sum;
   logic [32:0]   imag_real_carry;
   logic          m1_update_clock;
+  logic          m1_multiply_clock;
+  logic          m1_rotate_clock;
   logic          m1_operation_clock;
+  logic          m1_rotate;
+  logic [16:0]   m1_rotated_real;
+  logic [16:0]   m1_rotated_imag;
   logic [32:0]   m1_real_real_sum;
   logic [32:0]   m1_real_real_carry;
   logic [32:0]   m1_imag_imag_sum;
@@ -181,7 +212,7 @@ module cbfp_tile #(
   cbfp_multiplier real_real (
     .multiplicand (t1_a_real),
     .multiplier   (t1_b_real),
-    .negate       (t1_negate_by_real),
+    .negate       (1'b0),
     .sum          (real_real_sum),
     .carry        (real_real_carry)
   );
@@ -189,7 +220,7 @@ module cbfp_tile #(
   cbfp_multiplier imag_imag (
     .multiplicand (t1_a_imag),
     .multiplier   (t1_b_imag),
-    .negate       (t1_negate_imag_imag),
+    .negate       (~t1_conjugate),
     .sum          (imag_imag_sum),
     .carry        (imag_imag_carry)
   );
@@ -197,7 +228,7 @@ module cbfp_tile #(
   cbfp_multiplier real_imag (
     .multiplicand (t1_a_real),
     .multiplier   (t1_b_imag),
-    .negate       (t1_negate_real_imag),
+    .negate       (t1_conjugate),
     .sum          (real_imag_sum),
     .carry        (real_imag_carry)
   );
@@ -205,7 +236,7 @@ module cbfp_tile #(
   cbfp_multiplier imag_real (
     .multiplicand (t1_a_imag),
     .multiplier   (t1_b_real),
-    .negate       (t1_negate_by_real),
+    .negate       (1'b0),
     .sum          (imag_real_sum),
     .carry        (imag_real_carry)
   );
@@ -217,6 +248,20 @@ module cbfp_tile #(
     .gated_clock (m1_update_clock)
   );
 
+  cbfp_clock_gate m1_multiply_gate (
+    .clock       (clk),
+    .enable      (~hold & t1_update & ~t1_rotate),
+    .test_enable (scan_en),
+    .gated_clock (m1_multiply_clock)
+  );
+
+  cbfp_clock_gate m1_rotate_gate (
+    .clock       (clk),
+    .enable      (~hold & t1_update & t1_rotate),
+    .test_enable (scan_en),
+    .gated_clock (m1_rotate_clock)
+  );
+
   cbfp_clock_gate m1_operation_gate (
     .clock       (clk),
     .enable      (~hold & (t1_update | t1_drain)),
@@ -225,6 +270,11 @@ module cbfp_tile #(
   );
 
   always_ff @(posedge m1_update_clock) begin
+    m1_rotate <= t1_rotate;
+    m1_exp <= t1_exp;
+  end
+
+  always_ff @(posedge m1_multiply_clock) begin
     m1_real_real_sum <= real_real_sum;
     m1_real_real_carry <= real_real_carry;
     m1_imag_imag_sum <= imag_imag_sum;
@@ -233,7 +283,12 @@ module cbfp_tile #(
     m1_real_imag_carry <= real_imag_carry;
     m1_imag_real_sum <= imag_real_sum;
     m1_imag_real_carry <= imag_real_carry;
-    m1_exp <= t1_exp;
+  end
+
+  // Rotated A at 17 bits, since -(-2^15) does not fit 16
+  always_ff @(posedge m1_rotate_clock) begin
+    m1_rotated_real <= t1_negate_rotated_real ? -17'(signed'(t1_rotated_real)) : 17'(signed'(t1_rotated_real));
+    m1_rotated_imag <= t1_negate_rotated_imag ? -17'(signed'(t1_rotated_imag)) : 17'(signed'(t1_rotated_imag));
   end
 
   always_ff @(posedge m1_operation_clock)
@@ -288,9 +343,11 @@ module cbfp_tile #(
     .gated_clock (m2_operation_clock)
   );
 
+  // A rotate-add takes the rotated A at the scale of a multiply by 2^15, while
+  // the held products keep their last multiply-add.
   always_ff @(posedge m2_update_clock) begin
-    m2_product_real <= product_real;
-    m2_product_imag <= product_imag;
+    m2_product_real <= m1_rotate ? {m1_rotated_real[16], m1_rotated_real, 15'd0} : product_real;
+    m2_product_imag <= m1_rotate ? {m1_rotated_imag[16], m1_rotated_imag, 15'd0} : product_imag;
     m2_exp <= m1_exp;
     m2_frame_minus_exp <= frame_minus_exp;
   end

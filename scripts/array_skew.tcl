@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_DIR)/flow/lib/spares.tcl
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
@@ -32,8 +33,34 @@ proc view_insertion {view kind} {
   return $value
 }
 
-set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set registers [dict get $latencies clk]
 set failed 0
+
+# Registers on no clock
+#
+# Spare flops are left out, since their clock pins are tied low until an
+# ECO uses them.
+set clocked {}
+dict for {clock pins} $latencies {
+  dict for {pin corners} $pins {
+    dict set clocked [get_full_name $pin] 1
+  }
+}
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [get_cells -of_objects $pin]
+  if {[get_property $inst ref_name] in [::clock_arrival::macros] || [is_spare [get_full_name $inst]]} {
+    continue
+  }
+  if {![dict exists $clocked [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "[llength $unclocked] registers on no clock: [lrange $unclocked 0 4]"
+if {[llength $unclocked]} {
+  set failed 1
+}
 foreach corner {slow fast} {
   set view [lindex $::env([string toupper $corner]_LIB_FILES) end]
   set top {}
@@ -63,7 +90,7 @@ foreach corner {slow fast} {
 }
 
 if {$failed} {
-  puts "ARRAY SKEW FAIL: over $limit ps"
+  puts "ARRAY SKEW FAIL: over $limit ps or registers on no clock"
   exit 1
 }
 puts "ARRAY SKEW PASS: at most $limit ps"

@@ -9,6 +9,7 @@ if {[info exists ::env(SLVT_LIMIT)]} {
   set slvt_limit $::env(SLVT_LIMIT)
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PROJECT_DIR)/flow/lib/spares.tcl
 set block [ord::get_db_block]
 set design [$block getName]
 set dbu [$block getDbUnitsPerMicron]
@@ -52,8 +53,10 @@ switch $design {
   }
 }
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps, macros and spares over the core
 set area 0.0
+set spare_area 0.0
+set spare_cells 0
 set registers {}
 set logic_cells 0
 set slvt_cells 0
@@ -62,7 +65,12 @@ foreach inst [$block getInsts] {
   if {[$master getType] in {CORE_SPACER}} {
     continue
   }
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {$area + $cell_area}]
+  if {[is_spare [$inst getName]]} {
+    set spare_area [expr {$spare_area + $cell_area}]
+    incr spare_cells
+  }
   if {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
     lappend registers $inst
   }
@@ -74,6 +82,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]
+check [expr {$spare_cells > 0}] [format "%d spare cells of %.2f um2, %.2f points of utilization" $spare_cells \
+  $spare_area [expr {100 * $spare_area / ([um [$core dx]] * [um [$core dy]])}]]
 if {$utilization_target eq ""} {
   puts [format "note: utilization %.1f%%" $utilization]
 } elseif {$stage eq "3_place"} {
@@ -286,10 +296,14 @@ proc buffered_from {net source} {
   return [expr {$net eq $source}]
 }
 
+# Spare flops are left out, since their SE is tied low until an ECO uses them.
 set enable [[$block findBTerm scan_en] getNet]
 set plain 0
 set loose 0
 foreach inst $registers {
+  if {[is_spare [$inst getName]]} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {![string match SDFH* $master]} {
     incr plain

@@ -50,13 +50,26 @@ foreach report {2_floorplan_final.rpt 3_global_place.rpt 3_resizer.rpt 3_detaile
 
 # placed database
 load_design 3_place.odb 3_place.sdc
+source $::env(PROJECT_DIR)/flow/lib/spares.tcl
 set block [ord::get_db_block]
 
 set unconstrained $::env(REPORTS_DIR)/check_setup.rpt
-check_setup -verbose -unconstrained_endpoints -no_clock -loops > $unconstrained
+check_setup -verbose -unconstrained_endpoints -loops > $unconstrained
 set text [read_text $unconstrained]
 if {[regexp {\S} $text]} {
   fail "check_setup on the placed database:\n$text"
+}
+
+# Spare flops are the only unclocked registers, since their clock pins are
+# tied low until an ECO uses them.
+set unclocked $::env(REPORTS_DIR)/check_setup_unclocked.rpt
+check_setup -verbose -no_clock > $unclocked
+foreach line [split [read_text $unclocked] \n] {
+  if {[regexp {^\s*$|^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]
+      || ([regexp {^\s+(\S+)/\w+$} $line -> inst] && [is_spare $inst])} {
+    continue
+  }
+  fail "check_setup -no_clock on the placed database: $line"
 }
 
 if {[catch {check_placement -verbose} message]} {

@@ -6,15 +6,21 @@ if {![info exists flat_loaded]} {
   source [file join [file dirname [info script]] flat_timing.tcl]
   unset flat_load_only
 }
+source [file join [file dirname [info script]] .. flow lib spares.tcl]
 set skew_limit 100.0
 set skew_failures {}
 
 # flops and their clocks
 # A flop's arrival is midway between its early and late arrival, as the
 # block sign-off measures a tree, so that the derates do not count as skew.
+# Spare flops are left out, since their clock pins are tied low until an
+# ECO uses them.
 set unclocked {}
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[is_spare [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
+  }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {

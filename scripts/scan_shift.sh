@@ -16,9 +16,15 @@ for file in "$netlist" "$chains" $tile_netlist; do
   fi
 done
 
-# Every flop of the netlists must stand in the chain file once.
+# Every flop of the netlists must stand in the chain file once. Spare
+# flops (flow/lib/spares.tcl) are not counted, since their scan pins are
+# tied low until an ECO uses them.
 flop_pattern='^ *SDFH[a-z0-9]*_ASAP7_75t_[A-Z]+ '
-flops=$(grep -cE "$flop_pattern" "$netlist" || true)
+spare_pattern='^ *SDFH[a-z0-9]*_ASAP7_75t_[A-Z]+ \\?spare_'
+count_flops() {
+  grep -E "$flop_pattern" "$1" | grep -cvE "$spare_pattern" || true
+}
+flops=$(count_flops "$netlist")
 listed=$(awk '$1 == "chain" { total += $5 } END { print total + 0 }' "$chains")
 if [ -z "$tile_netlist" ]; then
   if [ "$flops" -eq 0 ] || [ "$flops" -ne "$listed" ]; then
@@ -26,7 +32,7 @@ if [ -z "$tile_netlist" ]; then
     exit 1
   fi
 else
-  tile_flops=$(grep -cE "$flop_pattern" "$tile_netlist" || true)
+  tile_flops=$(count_flops "$tile_netlist")
   if [ "$flops" -eq 0 ] || [ "$tile_flops" -eq 0 ] || [ $((flops + 16 * tile_flops)) -ne "$listed" ]; then
     echo "SCAN FAIL: the netlists have $flops + 16 x $tile_flops scan flops, $chains lists $listed"
     exit 1

@@ -26,6 +26,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan, and the chains are stitched after placement"
 
+# Directed runs on the operand hold and the rotation path
+[[extra_bench]]
+top = "cbfp_operand_hold_tb"
+files = ["tb/cbfp_bench_pkg.sv", "tb/cbfp_ahb_master.sv", "tb/cbfp_port_agent.sv", "tb/cbfp_operand_hold_tb.sv"]
+plusargs = ["+test=rotate", "+test=stall", "+test=reset"]
+timescale = "1ns/1ps"
+
 # The chains carry no data in functional mode, so the compute chains' ends
 # have a token 10 ps outside there (the fabric chain has the bus's budget).
 [[timing.port]]
@@ -177,3 +184,17 @@ reason = "held by the fabric side while its request is high; the compute side re
 scheme = "qualified"
 from = ["handshake.response_data"]
 reason = "held by the compute side while its acknowledge is high; the fabric side loads it only on the synchronized acknowledge"
+
+# Release 1.2's goals: 10% below release 1.1's 134.25 mW on the same workload,
+# 16 tiles included, with 5 ps of setup and hold slack kept.
+[[goal]]
+figure = "power_mw"
+max = 120.8
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -82,10 +82,13 @@ proc keep_synchronizers {order} {
 }
 
 # Flops by clock
+#
+# Spare flops stay off the chains, since their scan pins and clock are tied
+# low.
 set compute {}
 set fabric {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare [$inst getName]]} {
     continue
   }
   switch [clock_port $inst] {

@@ -32,6 +32,7 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.65
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/cbfp_tile/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/cbfp_tile/place.tcl
 
 # clock tree

@@ -34,9 +34,10 @@ proc distance {flop point} {
   return [expr {abs([lindex $flop 1] - [lindex $point 0]) + abs([lindex $flop 2] - [lindex $point 1])}]
 }
 
+# Spare flops stay off the chains, since their scan pins are tied low.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare [$inst getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
       [[[$inst findITerm CLK] getNet] getName]]

@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/lib/spares.tcl
+
 # Scan flop swap
 
 # Replace every DFFHQNx* by the SDFHx* of its size and threshold, with SE on
@@ -75,6 +77,27 @@ proc port_location {name} {
 proc stitch_scan_chains {orders {escapes keep}} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+  # Every register in a chain
+  #
+  # Spare flops stay out: their scan pins and clock are tied low until an
+  # ECO takes one into the logic.
+  set chained {}
+  dict for {chain order} $orders {
+    foreach flop $order {
+      dict set chained $flop $chain
+    }
+  }
+  set unchained {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]
+        && ![is_spare [$inst getName]] && ![dict exists $chained $inst]} {
+      lappend unchained [$inst getName]
+    }
+  }
+  if {[llength $unchained]} {
+    error "[llength $unchained] registers in no scan chain: [lrange $unchained 0 4]"
+  }
 
   set file [open $::env(SCAN_CHAINS) w]
   puts $file "# chain scan_in scan_out length inverted, then each flop from scan_in on"
