@@ -79,3 +79,41 @@ Draw   Mutant                                                      Why no test c
                                                                    so its value never differs, and only power shows
                                                                    the mutant.
 =====  ==========================================================  ==================================================
+
+Release 1.2
+-----------
+
+Release 1.2's RTL adds the rotation path and the operand hold in the tile,
+and the bench gains the directed runs of ``tb/cbfp_operand_hold_tb.sv`` as
+an extra bench (``test=rotate``, ``test=stall``, ``test=reset``). The draws
+of the last runs were:
+
+=============================================================  ========  =========  ==========
+Run                                                            Draw      Caught     Needed
+=============================================================  ========  =========  ==========
+``make function`` at the top (``signoff/cbfp_array.toml``)      all       27 of 30   26
+\                                                              control   17 of 20   14
+``signoff/cbfp_tile.toml``, design, bench, coverage, mutants   all       30 of 30   26
+\                                                              control   18 of 20   14
+=============================================================  ========  =========  ==========
+
+The top's six survivors are release 1.1's, in code that release 1.2 left
+as it was: draws 6 (an accumulator gate's clock inverted, as 5 above), 9
+(SATURATED's gate held open), 11 (the constant of draw 10 above), 95 (a
+tile's reset of its stage valid bits, as 94), 100 (the fabric request and
+``hresetn``, as 99) and 104 (a drain or no-op taken as an update, as 103).
+The tile's two survivors are of the same kinds, 93 (``r_drain`` stuck at
+1, which only opens stage S's gate on idle cycles) and 96 (the reset of
+``r_update``). In the tile's draw every mutant on the new logic was caught:
+``t1_rotate`` stuck at 0, ``m1_rotate`` inverted, the M2 mux's select stuck
+at 1 and three terms of the multiply-add load enable.
+
+Draw 9 was read again for a better test, and none can exist at the ports.
+The counter adds ``increment``, which is 0 whenever the counter does not
+count, so with its gate held open it loads the value it holds, in every
+cycle, in reset and on a clear alike. Only the clock pin's power differs.
+The same holds for a mutant that opens the new operand gates on a
+rotate-add or a drain: the multipliers then recompute a product that no
+mux selects. ``tb/cbfp_operand_hold_tb.sv`` was run on such a change
+(the T1 operand registers loaded on every update) and passed, as expected.
+Sign-off's proof replaces such a mutant only when it ends within its time.

@@ -37,24 +37,15 @@ compute reset, and ID reads revision 0x02 (`doc/interface.rst`). Nothing
 else changes: ports, pipeline, tile, resets, clocks, modes, scan and limits
 are release 1.0's.
 
-`rtl/`, `tb/`, the flow scripts and the constraints stay as in release 1.0.
-The change is two patches in `eco/counter_clear/`, which `make
-counter-clear-sources` applies to a copy under `build/counter_clear`. The
-patched top is synthesized with the release's settings as the reference
-netlist, and `flow/cbfp_array/counter_clear.tcl` edits release 1.0's routed
-database: it masks the counters' own reset pins and the counter gates'
-enables with the decoded clear, swaps the two revision bits' gates and adds
-the counter words to the bus slave's crossing decode. The released database
-of the top is the flow variant `counter_clear`
-(`build/cbfp_array/results/asap7/cbfp_array/counter_clear/6_final.odb` and
-`.gds`). It signs off under `signoff/cbfp_array_counter_clear.toml` (name
-`cbfp_array-counter_clear`), with release 1.0's limits and a `[frozen]`
-table that starts at release 1.0's final database.
-
-Release 1.0 still builds: `make array-gds` gives its top (the `eco`
-variant), `make signoff` signs it off as `cbfp_array` beside the changed
-top, and `make handoff HANDOFF_VARIANT=eco HANDOFF_BUILD="tile-final
-array-gds"` writes its views.
+At commit ad212a3, `rtl/`, `tb/`, the flow scripts and the constraints
+were release 1.0's, and the change was two patches in `eco/counter_clear/`
+and an ECO stage, `flow/cbfp_array/counter_clear.tcl`, on release 1.0's
+routed top. It masked the counters' own reset pins and the counter gates'
+enables with the decoded clear, swapped the two revision bits' gates and
+added the counter words to the bus slave's crossing decode. The changed
+top signed off under `signoff/cbfp_array_counter_clear.toml` with release
+1.0's limits and a `[frozen]` table. Release 1.2 carries the change in its
+RTL, and the ECO stage, its configuration and patches have left the head.
 
 Release 1.1 is commit ad212a3 (`runs/release-1.1.rst`). In a fresh clone
 with an empty build folder (`counter-clear-3`), release 1.0's tile and top
@@ -172,26 +163,25 @@ The test command, which `.ci/run` calls:
     make ci
 
 It checks the model and its vectors, runs the four-state reset simulation
-on the released and on the patched RTL, runs `signoff run --only
-lock,design,bench,coverage,mutants` on `signoff/cbfp_array.toml` and on
-`signoff/cbfp_array_counter_clear.toml` side by side, takes `cbfp_tile`
-through placement and holds it to the floorplan and scan targets, and runs
-`signoff run --early` at both levels. Each step's log is in
-`build/ci_steps/`. From a fresh clone with an empty HOME it passed at
-8123303 in 25 minutes on an otherwise idle machine (the two function checks
-side by side 9 minutes, the tile's placement and its checks 11, the early
-sign-offs 5), and at ad212a3 in 31.5 minutes beside a `make signoff`.
-Other targets:
+and `signoff run --only lock,design,bench,coverage,mutants` on
+`signoff/cbfp_array.toml` (the extra bench's directed runs included)
+while the tile is placed beside them, then holds the placed tile to the
+floorplan and scan targets and runs `signoff run --early` at both levels.
+Each step's log is in `build/ci_steps/`. Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make array-place` | a level through placement |
+| `make tile-power` | the tile's workload power at its clock tree, from a gate-level activity file (`POWER_ACTIVITY`) |
 | `make early` | `signoff run --early` at both levels |
-| `make signoff` | release 1.0's tile and top to GDS, then the counter clear ECO, `signoff run` at the tile, the released top and the changed top, then the project's own checks on both tops; independent steps run side by side at pinned thread counts (`scripts/run_phases.sh`, logs in `build/steps/`) |
-| `make counter-clear-gds`, `make counter-clear-signoff` | the ECO from release 1.0's routed top to GDS, and its sign-off |
-| `make ir-total`, `make final-targets`, `make flat-timing`, `make array-skew` | the project's own sign-off checks, one at a time (`make counter-clear-ir-total`, `-final-targets`, `-flat-timing` and `-skew` for the changed top) |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order and scan chains of the tile and the changed top, each read back by the tool that integration uses (`make handoff-check`), and the top's LEF and pin order compared with release 1.0's |
+| `make signoff` | both levels from RTL to GDS, the top through its ECO stage, `signoff run` at both levels, then the project's own checks; independent steps run side by side at pinned thread counts (`scripts/run_phases.sh`, logs in `build/steps/`) |
+| `make ir-total`, `make final-targets`, `make flat-timing`, `make array-skew` | the project's own sign-off checks, one at a time |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order and scan chains of both levels, each read back by the tool that integration uses (`make handoff-check`), and both levels' outlines, pins and pin order compared with release 1.1's (`flow/handoff/release-1.1/`) |
+
+Releases 1.0 and 1.1 build in a clean checkout of their own commits
+(b0e39d1 and ad212a3) with `make signoff`, and their views with `make
+handoff` there.
 
 Every stage of the flow keeps its database under `build/` and is redone
 only when its inputs' content changes. `build/` may be a link to a cache
@@ -211,11 +201,10 @@ system packages it uses and checks that the rest is on the machine.
 |---|---|
 | `doc/` | specification, interface, design review |
 | `model/` | the bit-exact reference model and the vector generator |
-| `rtl/` | SystemVerilog, one module per file, as in release 1.0 |
-| `eco/` | the counter clear's RTL and testbench patches |
-| `tb/`, `tests/cases/` | the top-level testbench and its generated vectors |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `tests/cases/` | the top-level testbench, the directed runs of the operand hold, and their generated vectors |
 | `constraints/` | SDC by level, with both modes |
 | `flow/`, `pins/` | flow settings and Tcl per level, pin order |
-| `scripts/` | the project's own floorplan, scan and flow checks |
+| `scripts/` | the project's own floorplan, scan, skew and flow checks, and the power breakdown and estimate |
 | `signoff/` | sign-off configurations, locked limits and the open items |
 | `runs/` | the run table, records and layout pictures |
