@@ -184,10 +184,11 @@ Stage  Where  Work before the register
 =====  =====  ===========================================================
 P      top    operand port register (operands, exponents, code, index)
 T1     tile   wires from P through the feedthroughs; lane operands (on a
-              multiply-add) or A with its components in rotated order (on
-              a rotate-add), and broadcast control registered
+              multiply-add), A for the rotation path (on every update) and
+              broadcast control registered
 M1     tile   Booth recoding, partial products, first compression of the
-              four multipliers; the rotated A negated at 17 bits
+              four multipliers; A swapped and negated at 17 bits for a
+              rotate-add
 M2     tile   final compression, complex sums, carry-propagate add, or the
               rotated A times ``2^15``; ``d = e_p - F_k``
 R      tile   accumulator read, ``F'``, both shift amounts, drain shift
@@ -509,15 +510,22 @@ drains). A rotate-add used to go through the multipliers with B forced to
 ``-2^15`` in one component, so the multipliers' inputs changed on nearly
 every cycle. Now the multipliers' operand registers at T1 load only on a
 multiply-add, and a rotate-add takes a path of its own. T1 registers A
-with its components in rotated order (swapped for ``±j``), M1 negates them
+for it on every update, M1 swaps the components for ``±j`` and negates them
 at 17 bits where the rotation asks, and M2 takes the rotated A times
 ``2^15`` in place of the complex product. The multipliers, their M1
 registers and the product sums then hold their last multiply-add through
 rotate-adds and drains, and their outputs are simply not selected. The
 mux adds no delay of note at M2, which had about 300 ps of slack.
 
-The registered opcode decides both loads, and it arrives at the tile
-within the 0.3 ns input budget of ``ctl_code``. B cannot be held earlier.
+The registered opcode decides the operand load, and it arrives at the
+tile within the 0.3 ns input budget of ``ctl_code``. The issue code into
+tile (3, 3) is also the array's tightest path (+5.0 ps in release 1.1), so
+the tile adds as little as it can behind ``ctl_code``. The first version
+swapped A at T1 under a clock gate of its own, which put ``ctl_code[0]`` on
+32 selects and raised the tile's setup at that pin from 61 to 203 ps, and
+at ``ctl_code[2]`` from 166 to 205 ps. The swap now sits at M1 behind a
+registered select, and the rotation path's T1 register shares the update
+gate. B cannot be held earlier.
 P loads its data on ``op_ready`` alone, because ``op_code`` arrives 410 ps
 into the cycle and could not reach a load enable spread along the strip
 (see Stall). B therefore still crosses the strip and the feedthroughs on
@@ -551,10 +559,20 @@ Sizing
 After the tree, the tile's cells with slack to spare are downsized or
 moved to RVT (``repair_timing -recover_power``), and the paths that this
 takes below a floor of +30 ps are repaired back to it. The recovery works
-by slack alone and cannot take high-activity nets first. It took the tile
+by slack alone and cannot take high-activity nets first. The gates and
+buffers on paths from the tile's inputs, and every cell on paths to its
+outputs, keep their sizes. The registers behind the inputs stay free,
+since ``scan_en`` reaches all of them. The tile's port
+budgets are estimates from the floorplan, and the array closed its tightest
+paths (the issue code into tile (3, 3), +5.0 ps in release 1.1) against
+the tile's real timing. Unrestricted, the recovery used 119 ps of the
+tile's slack on ``ctl_code`` and 224 ps on ``ctl_shift``, and a trial of
+the top then missed setup by 127 ps at the tile pins
+(``runs/tile-lever-trials.rst``). On the tile's own paths it took the tile
 from 5.674 to 5.512 mW at the tree and freed 0.40 points of utilization,
-with SLVT at 1.9% of cells. The top keeps its release 1.1 sizing, since its
-setup slack was +5.0 ps.
+with SLVT at 1.9% of cells, before the restriction. The top keeps its
+release 1.1 sizing and tree, since its setup slack was +5.0 ps and the
+goal is met in the tiles.
 
 Placement
 ~~~~~~~~~

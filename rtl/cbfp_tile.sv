@@ -112,7 +112,6 @@ module cbfp_tile #(
   // T1: operands and control
   logic          t1_update_clock;
   logic          t1_multiply_clock;
-  logic          t1_rotate_clock;
   logic          t1_operation_clock;
   logic          t1_rotate;
   logic [4:0]    t1_exp;
@@ -123,6 +122,7 @@ module cbfp_tile #(
   logic          t1_conjugate;
   logic [15:0]   t1_rotated_real;
   logic [15:0]   t1_rotated_imag;
+  logic          t1_swap;
   logic          t1_negate_rotated_real;
   logic          t1_negate_rotated_imag;
   logic [IB-1:0] t1_acc;
@@ -142,13 +142,6 @@ module cbfp_tile #(
     .gated_clock (t1_multiply_clock)
   );
 
-  cbfp_clock_gate t1_rotate_gate (
-    .clock       (clk),
-    .enable      (issue_rotate),
-    .test_enable (scan_en),
-    .gated_clock (t1_rotate_clock)
-  );
-
   cbfp_clock_gate t1_operation_gate (
     .clock       (clk),
     .enable      (ctl_valid),
@@ -156,9 +149,18 @@ module cbfp_tile #(
     .gated_clock (t1_operation_clock)
   );
 
+  // A rotate-add's A loads with every update, and M1 swaps and negates it.
+  // A clock gate of its own would hang one more enable on ctl_code, and the
+  // swap here 32 selects, while the issue code is the array's tightest path
+  // into the tile.
   always_ff @(posedge t1_update_clock) begin
     t1_rotate <= ctl_code[2];
     t1_exp <= ctl_exp;
+    t1_rotated_real <= south_a[15:0];
+    t1_rotated_imag <= south_a[31:16];
+    t1_swap <= ctl_code[0];
+    t1_negate_rotated_real <= ctl_code[0] ^ ctl_code[1];
+    t1_negate_rotated_imag <= ctl_code[1];
   end
 
   // The multipliers' operands load only on a multiply-add, so that they hold
@@ -169,14 +171,6 @@ module cbfp_tile #(
     t1_b_real <= south_b[15:0];
     t1_b_imag <= south_b[31:16];
     t1_conjugate <= ctl_code[0];
-  end
-
-  // Rotation by j swaps the components, and by -1 or -j negates one or both.
-  always_ff @(posedge t1_rotate_clock) begin
-    t1_rotated_real <= ctl_code[0] ? south_a[31:16] : south_a[15:0];
-    t1_rotated_imag <= ctl_code[0] ? south_a[15:0] : south_a[31:16];
-    t1_negate_rotated_real <= ctl_code[0] ^ ctl_code[1];
-    t1_negate_rotated_imag <= ctl_code[1];
   end
 
   always_ff @(posedge t1_operation_clock)
@@ -196,6 +190,8 @@ module cbfp_tile #(
   logic          m1_rotate_clock;
   logic          m1_operation_clock;
   logic          m1_rotate;
+  logic [15:0]   rotated_real;
+  logic [15:0]   rotated_imag;
   logic [16:0]   m1_rotated_real;
   logic [16:0]   m1_rotated_imag;
   logic [32:0]   m1_real_real_sum;
@@ -285,10 +281,14 @@ module cbfp_tile #(
     m1_imag_real_carry <= imag_real_carry;
   end
 
-  // Rotated A at 17 bits, since -(-2^15) does not fit 16
+  // Rotated A at 17 bits, since -(-2^15) does not fit 16. Rotation by j
+  // swaps the components, and by -1 or -j negates one or both.
+  assign rotated_real = t1_swap ? t1_rotated_imag : t1_rotated_real;
+  assign rotated_imag = t1_swap ? t1_rotated_real : t1_rotated_imag;
+
   always_ff @(posedge m1_rotate_clock) begin
-    m1_rotated_real <= t1_negate_rotated_real ? -17'(signed'(t1_rotated_real)) : 17'(signed'(t1_rotated_real));
-    m1_rotated_imag <= t1_negate_rotated_imag ? -17'(signed'(t1_rotated_imag)) : 17'(signed'(t1_rotated_imag));
+    m1_rotated_real <= t1_negate_rotated_real ? -17'(signed'(rotated_real)) : 17'(signed'(rotated_real));
+    m1_rotated_imag <= t1_negate_rotated_imag ? -17'(signed'(rotated_imag)) : 17'(signed'(rotated_imag));
   end
 
   always_ff @(posedge m1_operation_clock)

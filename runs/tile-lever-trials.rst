@@ -4,9 +4,9 @@ tile-lever-trials: each power lever judged at the tile's clock tree
 Before the routed run, each lever for release 1.2 was tried on the tile up
 to its clock tree and judged there with the workload's activity. The
 baseline is release 1.1's own tile at the same stage. The tile's RTL with
-the rotation path (release 1.1's function, ``rtl/cbfp_tile.sv`` as at the
-next commit) was synthesized, placed and given its tree with the flow's
-settings at the time, at four threads. Tree and sizing variants then ran
+the first version of the rotation path (release 1.1's function,
+``rtl/cbfp_tile.sv`` at commit 1ceea65) was synthesized, placed and given
+its tree with the flow's settings at the time, at four threads. Tree and sizing variants then ran
 from the same scan database as flow variants.
 
 Power at the tree needs the activity of the netlist that is measured, since
@@ -57,6 +57,53 @@ followed. That took every path, the feedthroughs included, to +30 ps
 (151 cells upsized, 453 moved back in threshold) and kept 0.16 mW of the
 gain. SLVT rose to 1.9% of cells. The recovery has no way to take
 high-activity nets first.
+
+The array saw what the recovery had cost. A first run of the flow with the
+four levers took the tile to its tree at eight threads, and a trial of the
+top, placed on that tile's placement views and given its tree on its tree
+views at four threads, ended its post-tree repair at -82.2 ps and global
+routing at -127.4 ps, with 127 endpoints below zero, all at tile pins:
+``scan_en`` of tiles (3, 0) and (3, 3), then ``ctl_code`` of tile (3, 3).
+The tile's views showed why. Setup at the pins rose from 182.7 to 301.3 ps
+on ``ctl_code`` and from 319.5 to 381.3 ps on ``scan_en`` against release
+1.1's routed tile, while clock-to-output rose by 17 to 44 ps. On the trial's
+own databases above (no dummy loads, before and after the recovery), timed
+with the tile's budgets (300 ps in for ``ctl_*``), the recovery took the
+slack from the control inputs as follows:
+
+==============  =================  ===============
+Input           Before recovery    After recovery
+==============  =================  ===============
+``ctl_code``    +230.7 ps          +111.9 ps
+``ctl_shift``   +269.9 ps          +46.4 ps
+``scan_en``     +97.9 ps           +32.1 ps
+``rst_n``       +450.5 ps          +246.6 ps
+==============  =================  ===============
+
+The tile's budgets are estimates from the floorplan, and the array's
+tightest paths (the issue code into stage T1 of tile (3, 3), +5.0 ps in
+release 1.1) were closed against the tile's timing, not against the
+budgets. The recovery now leaves the gates and buffers on paths from the
+inputs, and every cell on paths to the outputs, as repair sized them
+(1,234 cells on the trial's database, 50 of them registers), and works on
+the tile's own paths. A first try held the registers behind the inputs
+too, 3,507 cells with 2,323 registers, since ``scan_en`` reaches every
+flop, and would have kept every flop at LVT. The
+gain at the tree is therefore smaller than the 0.16 mW above, and the
+routed run gives it. That run and the trial top were stopped, and the tile
+was built again.
+
+The tile was then built again with the recovery restricted, and its
+views from the tree showed the control pins back near release 1.1's
+(``ctl_shift`` 163.0 ps of setup against 233.7, ``scan_en`` 302.5 against
+319.5), except ``ctl_code``: bit 0 rose from 61.4 to 202.8 ps and bit 2
+from 165.8 to 204.9. The rotation path as tried swapped A's components at
+T1 under a clock gate of its own, so ``ctl_code[0]`` drove 32 selects and
+``ctl_code[2]`` one more gate enable. With the issue code at +5.0 ps into
+tile (3, 3) in release 1.1, the array would have missed. The swap moved to
+M1 behind a registered select, and the rotation path's T1 register now
+loads with every update under the update gate. That run was stopped as
+well.
 
 All four went into the flow: ``rtl/cbfp_tile.sv``, the tree settings in
 ``flow/cbfp_tile/backend.mk`` and the recovery in

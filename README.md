@@ -17,15 +17,50 @@ result registers in the south strip (`counter-clear-2`). The 11 gates that
 the ECO added are in `runs/counter_clear_cells.png`, and the routed tile,
 unchanged since release 1.0, in `runs/cbfp_tile_routed.png`.
 
-## Work in progress: release 1.2
+## Release 1.2, in progress: power recovery respin
 
-The head is the power recovery respin, release 1.2, which rebuilds both
-levels from RTL with release 1.1's function. Its RTL and bench are release
-1.1's, with the counter clear patches folded into `rtl/` and `tb/`, and
-`make signoff` builds the tile and the top from RTL. Nothing at the head is
-signed off yet. Release 1.1 builds at commit ad212a3 and release 1.0 at
-b0e39d1, each with `make signoff` in a clean checkout of its commit, as
-described below.
+Release 1.2 rebuilds both levels from RTL with release 1.1's function
+(register revision 0x02) to draw at least 10% less on the bench's workload,
+and places spare cells for a later metal-only ECO. The bench is release
+1.1's, locked. Its goals are in the sign-off configurations: at most
+120.8 mW for the array with its 16 tiles, at most 6.94 mW for the tile
+(the tile's budget beside the top's own 9.737 mW), and +5 ps of setup and
+hold slack at both levels. Nothing at the head is signed off yet.
+
+What has landed:
+
+- The breakdown of release 1.1's 134.25 mW by unit at both levels
+  (`runs/power-breakdown.rst`). The tiles draw 92.7% of it, and in the tile
+  the multipliers 28%, the clock tree 19% and the alignment shifters 15%.
+- A rotation path beside the multipliers, so that the multipliers' operand
+  registers load only on a multiply-add, and the multipliers, their M1
+  registers and the product sums hold through rotate-adds and drains
+  (`doc/specification.rst`, Workload power). New directed runs test it
+  (`tb/cbfp_operand_hold_tb.sv`, an extra bench of both levels).
+- A smaller tile clock tree (BUFx4 and BUFx6f under BUFx10 roots, no
+  dummy loads), and power recovery on the tile's own paths after the tree
+  with a 30 ps setup floor.
+- Spare cells at both levels (12 groups in the tile, 41 at the top), named
+  `spare_gNN_`, which the scan, floorplan, flow and skew scripts pass over.
+- Each lever's gain at the tile's clock tree, with the workload's
+  gate-level activity (`runs/tile-lever-trials.rst`): 7.763 mW for release
+  1.1's tile, 6.149 mW with the rotation path, 5.674 mW with the smaller
+  tree, against the tile's budget of 6.94 mW. These are estimates before
+  routing, not sign-off's figures.
+
+| target | limit or goal | release 1.1 | release 1.2 | run, commit | state |
+|---|---|---|---|---|---|
+| power, array with 16 tiles | 120.8 mW | 134.25 mW | not yet measured | | open |
+| power, tile | 6.94 mW | 7.782 mW | 5.674 mW estimated at the tree (first RTL version) | tile-lever-trials | open |
+| setup and hold slack, each level | +5 ps | tile +18.7/+10.5, top +5.0/+5.3 ps | not yet measured | | open |
+| flat timing | +5 ps | +10.7/+5.3 ps | not yet measured | | open |
+| tile utilization, spares counted | 57% within 0.5 | 57.3% | not yet measured | | open |
+| outlines, pins, pin order | release 1.1's | | `make handoff` compares them | | open |
+
+Open: the routed and signed-off tile and top, the hand-off views, the
+release run from a fresh clone, and the run records that go with them.
+Release 1.1 builds at commit ad212a3 and release 1.0 at b0e39d1, each
+with `make signoff` in a clean checkout of its commit.
 
 ## Release 1.1: the counter clear ECO
 
