@@ -105,6 +105,14 @@ M1 behind a registered select, and the rotation path's T1 register now
 loads with every update under the update gate. That run was stopped as
 well.
 
+The third build (the rotation path as it now stands, the smaller tree and
+the restricted recovery, at eight threads) read 5.644 mW at its tree with
+its own gate-level activity (sequential 1.481, combinational 3.291, clock
+0.872 mW), 27.3% below release 1.1's tile at the same stage, and its views
+put every control pin's setup within 4 ps of release 1.1's or below it
+(``ctl_code`` 169.4 ps against 182.7, ``ctl_shift`` 179.2 against 233.7,
+``scan_en`` 287.5 against 319.5). That build went on to routing.
+
 All four went into the flow: ``rtl/cbfp_tile.sv``, the tree settings in
 ``flow/cbfp_tile/backend.mk`` and the recovery in
 ``flow/cbfp_tile/clock.tcl``. With the spares' 0.27 points the tile is

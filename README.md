@@ -202,7 +202,10 @@ and `signoff run --only lock,design,bench,coverage,mutants` on
 `signoff/cbfp_array.toml` (the extra bench's directed runs included)
 while the tile is placed beside them, then holds the placed tile to the
 floorplan and scan targets and runs `signoff run --early` at both levels.
-Each step's log is in `build/ci_steps/`. Other targets:
+Each step's log is in `build/ci_steps/`. From a fresh clone at 3ed8cfb
+with an empty HOME it passed 6 of 6 steps in 16.5 minutes, beside a tile
+detailed route at eight threads (the function checks 10 minutes, with the
+tile's placement beside them). Other targets:
 
 | target | what it does |
 |---|---|
