@@ -161,7 +161,7 @@ tile_logs = build/cbfp_tile/logs/asap7/cbfp_tile/base
 tile_step = $(tile_backend) run RUN_SCRIPT=flow/cbfp_tile/$(1).tcl RUN_LOG_NAME_STEM=$(2) OR_ARGS='-metrics $(tile_logs)/$(2).json'
 tile_backend_settings = $(tile_settings) flow/cbfp_tile/backend.mk
 
-.PHONY: tile-scan tile-power tile-grt tile-route tile-final tile-scan-check tile-routed-picture tile-signoff
+.PHONY: tile-scan tile-power tile-grt tile-route tile-final tile-scan-check tile-routed-picture tile-spares-picture tile-signoff
 
 tile-scan: tile-place
 	$(stage) $(tile_results)/3_6_scan.odb $(tile_results)/3_place.odb $(tile_backend_settings) flow/cbfp_tile/scan.tcl \
@@ -199,6 +199,12 @@ tile-scan-check: tile-final
 
 tile-routed-picture: tile-final
 	$(PYTHON_EXE) scripts/gds_image.py $(tile_results)/6_final.gds build/cbfp_tile/tile_routed.png
+
+# The spare groups among the routed tile's cells
+tile-spares-picture: tile-final
+	ODB_FILE=$(tile_results)/6_final.odb BOXES_FILE=build/cbfp_tile/spare_boxes.txt HIGHLIGHT='spare_*' \
+	  openroad -no_init -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_image.py build/cbfp_tile/spare_boxes.txt build/cbfp_tile/cbfp_tile_spares.png
 
 tile-signoff: tile-final
 	signoff run signoff/cbfp_tile.toml --out build/signoff/cbfp_tile -j $(SIGNOFF_JOBS)
@@ -280,9 +286,15 @@ array-loop-report: array-gds
 array-routed-picture: array-gds
 	$(PYTHON_EXE) scripts/gds_image.py $(array_final)/6_final.gds build/cbfp_array/array_routed.png
 
+# The spare groups in the control column and the south strip
+array-spares-picture: array-gds
+	ODB_FILE=$(array_final)/6_final.odb BOXES_FILE=build/cbfp_array/spare_boxes.txt HIGHLIGHT='spare_*' \
+	  openroad -no_init -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_image.py build/cbfp_array/spare_boxes.txt build/cbfp_array/cbfp_array_spares.png
+
 # cbfp_array checks: the scan chain description, a shift through every chain and the skew over both levels
 
-.PHONY: array-scan-chains array-scan-shift array-skew array-loop-report array-routed-picture
+.PHONY: array-scan-chains array-scan-shift array-skew array-loop-report array-routed-picture array-spares-picture
 
 array-scan-chains: array-scan
 	$(PYTHON_EXE) scripts/scan_chains_array.py $(tile_results)/cbfp_tile_scan_chains.txt \

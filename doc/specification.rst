@@ -597,6 +597,11 @@ of the utilization band. One kind has a flop, a BUFx16f (60 loads of
 0.6 fF within 60 ps of slew at SS), an inverter, a BUFx2, a NAND2 and an
 AO21. The other has an INVx4, a BUFx2, NAND2, NOR2, AND2, OR2, AO21, AOI22,
 OAI22 and AO32, which covers the gates that the counter clear ECO needed.
+The top has a group of every cell, with NAND3 and AND2x4 added, every
+25 um along the control column and the south strip, and one more in a
+25 um stretch for each 100 registers there, so they gather beside the bus
+registers, the counters and the sequencer (41 groups of 2.13 um2,
+``runs/spare-cells.rst``).
 Every spare is named ``spare_gNN_`` after its group. The scan stitcher,
 the chain description, the scan shift simulation, the floorplan and scan
 check and the skew scripts pass over that prefix, since a spare flop has

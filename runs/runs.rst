@@ -34,9 +34,14 @@ counter-clear-2     cbfp_array  sign-off     +5.0        0          +5.3      n/
 counter-clear-3     cbfp_tile   sign-off     +18.7       0          +10.5     0         0      clean, PASS
 counter-clear-3     cbfp_array  sign-off     +5.0        0          +5.4      0         0      clean, PASS
 counter-clear-3     ECO top     sign-off     +5.0        0          +5.3      n/a       0      clean, PASS
+lever-trial-1       cbfp_tile   clock tree   +30.0 est.  0          +15.2     n/a       n/a    5.512 mW est., 56.96%
+lever-trial-2       cbfp_array  global rte.  -127.4      n/a        n/a       0         n/a    stopped: tile pins
+lever-trial-3       cbfp_tile   clock tree   n/a         n/a        n/a       n/a       n/a    stopped: ctl_code
+tile-route-5        cbfp_tile   clock tree   n/a         n/a        n/a       n/a       n/a    5.644 mW est.
 ==================  ==========  ===========  ==========  =========  ========  ========  =====  =================
 
-"id." marks hold with ideal clocks.
+"id." marks hold with ideal clocks, and "est." a figure on placement
+parasitics before routing.
 
 Records: ``trial-synthesis.rst``,
 ``placement.rst``, ``placed-loop-paths.rst``, ``trial-tile-route.rst``,
@@ -54,5 +59,7 @@ signed off from a clean checkout), ``handoff-5.rst``,
 ``release-1.0.rst``, ``counter-clear-1.rst``, ``counter-clear-2.rst`` (the
 counter clear ECO on release 1.0's top), ``handoff-6.rst``,
 ``counter-clear-3.rst`` (release 1.0 and the ECO signed off from a clean
-checkout) and ``release-1.1.rst``. ``mutants.rst`` lists the mutants that survive the
+checkout), ``release-1.1.rst``, ``power-breakdown.rst`` (release 1.1 by
+unit), ``tile-lever-trials.rst`` (the lever trials ``lever-trial-1`` to
+``-3`` at the tile's tree, the trial top, and ``tile-route-5`` at its tree) and ``spare-cells.rst``. ``mutants.rst`` lists the mutants that survive the
 bench.

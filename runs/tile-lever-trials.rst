@@ -7,7 +7,7 @@ baseline is release 1.1's own tile at the same stage. The tile's RTL with
 the first version of the rotation path (release 1.1's function,
 ``rtl/cbfp_tile.sv`` at commit 1ceea65) was synthesized, placed and given
 its tree with the flow's settings at the time, at four threads. Tree and sizing variants then ran
-from the same scan database as flow variants.
+from the same scan database as flow variants (``lever-trial-1``).
 
 Power at the tree needs the activity of the netlist that is measured, since
 a new synthesis renumbers the unnamed gates. Sign-off's power check was
@@ -59,7 +59,8 @@ gain. SLVT rose to 1.9% of cells. The recovery has no way to take
 high-activity nets first.
 
 The array saw what the recovery had cost. A first run of the flow with the
-four levers took the tile to its tree at eight threads, and a trial of the
+four levers took the tile to its tree at eight threads (``lever-trial-2``),
+and a trial of the
 top, placed on that tile's placement views and given its tree on its tree
 views at four threads, ended its post-tree repair at -82.2 ps and global
 routing at -127.4 ps, with 127 endpoints below zero, all at tile pins:
@@ -93,8 +94,9 @@ gain at the tree is therefore smaller than the 0.16 mW above, and the
 routed run gives it. That run and the trial top were stopped, and the tile
 was built again.
 
-The tile was then built again with the recovery restricted, and its
-views from the tree showed the control pins back near release 1.1's
+The tile was then built again with the recovery restricted
+(``lever-trial-3``), and its views from the tree showed the control pins
+back near release 1.1's
 (``ctl_shift`` 163.0 ps of setup against 233.7, ``scan_en`` 302.5 against
 319.5), except ``ctl_code``: bit 0 rose from 61.4 to 202.8 ps and bit 2
 from 165.8 to 204.9. The rotation path as tried swapped A's components at
@@ -105,8 +107,8 @@ M1 behind a registered select, and the rotation path's T1 register now
 loads with every update under the update gate. That run was stopped as
 well.
 
-The third build (the rotation path as it now stands, the smaller tree and
-the restricted recovery, at eight threads) read 5.644 mW at its tree with
+The next build, ``tile-route-5`` (the rotation path as it now stands, the
+smaller tree and the restricted recovery, at eight threads), read 5.644 mW at its tree with
 its own gate-level activity (sequential 1.481, combinational 3.291, clock
 0.872 mW), 27.3% below release 1.1's tile at the same stage, and its views
 put every control pin's setup within 4 ps of release 1.1's or below it
