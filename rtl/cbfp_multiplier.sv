@@ -4,9 +4,13 @@
 // sum modulo 2^33 is the result. Negation flips the sign of every Booth digit,
 // so a multiplier of -2^15 negates exactly. Each partial product keeps its
 // sign as an inverted top bit, and one more row holds the digits' negation
-// bits and the constant that removes the sign offsets.
+// bits and the constant that removes the sign offsets. An instance that never
+// negates sets CAN_NEGATE to 0, since synthesis keeps the module's boundary
+// and would otherwise hang every digit's XOR on one tie cell.
 
-module cbfp_multiplier (
+module cbfp_multiplier #(
+  parameter bit CAN_NEGATE = 1'b1
+) (
   input  logic [15:0] multiplicand,
   input  logic [15:0] multiplier,
   input  logic        negate,
@@ -35,7 +39,7 @@ module cbfp_multiplier (
     for (int j = 0; j < 8; j++) begin
       one[j] = window[2*j+1] ^ window[2*j];
       two[j] = (window[2*j+2] ^ window[2*j+1]) & ~one[j];
-      negative[j] = window[2*j+2] ^ negate;
+      negative[j] = window[2*j+2] ^ (CAN_NEGATE & negate);
       partial[j] = (({17{one[j]}} & extended) | ({17{two[j]}} & {extended[15:0], 1'b0})) ^ {17{negative[j]}};
     end
   end

@@ -205,7 +205,9 @@ module cbfp_tile #(
   logic [4:0]    m1_exp;
   logic [IB-1:0] m1_acc;
 
-  cbfp_multiplier real_real (
+  cbfp_multiplier #(
+    .CAN_NEGATE (1'b0)
+  ) real_real (
     .multiplicand (t1_a_real),
     .multiplier   (t1_b_real),
     .negate       (1'b0),
@@ -229,7 +231,9 @@ module cbfp_tile #(
     .carry        (real_imag_carry)
   );
 
-  cbfp_multiplier imag_real (
+  cbfp_multiplier #(
+    .CAN_NEGATE (1'b0)
+  ) imag_real (
     .multiplicand (t1_a_imag),
     .multiplier   (t1_b_real),
     .negate       (1'b0),

@@ -44,8 +44,10 @@ Places
 
 The tile's groups stand on a 4 by 3 grid at x 9.7, 27.1, 44.4 and 61.7 um
 and y 12.1, 34.0 and 56.0 um, each within about 4 x 1 um of its target
-after legalization. The group at (61.7, 34.0) um falls in the tile's empty
-upper east area, away from the logic.
+after legalization. ``runs/cbfp_tile_spares.png`` shows them in magenta in
+release 1.2's routed tile (``tile-route-5``). The two groups at x 61.7 um,
+y 34.0 and 56.0 um fall in the tile's empty upper east area, a few microns
+from the nearest logic.
 
 The top has 18 groups in the control column (x about 11 to 20 um), at y 13,
 37, 62, 86, 110, 134, 149, 156, 162, 168, 175, 183, 191, 207, 232, 255, 280

@@ -45,7 +45,7 @@ REGISTERS = {
     "cbfp_tile": [
         (r"t1_(a|b)_(real|imag)|t1_negate_(by_real|imag_imag|real_imag)|t1_conjugate|t1_exp|t1_acc",
          OPERANDS, None),
-        (r"t1_rotate|t1_rotated_(real|imag)|t1_negate_rotated_(real|imag)|m1_rotate|m1_rotated_(real|imag)",
+        (r"t1_rotate|t1_rotated_(real|imag)|t1_swap|t1_negate_rotated_(real|imag)|m1_rotate|m1_rotated_(real|imag)",
          ROTATION, None),
         (r"m1_(real|imag)_(real|imag)_(sum|carry)|m1_exp|m1_acc", MULTIPLIERS, None),
         (r"m2_product_(real|imag)|m2_exp|m2_frame_minus_exp|m2_offset|m2_acc", PRODUCT_SUM, None),

@@ -13,12 +13,13 @@ repair_timing_helper
 # repaired back to it. The floor leaves 25 ps over the +5 ps goal for
 # routing, and release 1.1's tile read +13.7 ps here and +18.7 ps at sign-off.
 #
-# The paths from the inputs and to the outputs keep their sizes. Their
-# budgets are the array's estimates, and the array's own tightest paths
-# (the issue code into stage T1 of tile (3, 3), +5.0 ps in release 1.1)
-# were closed against the tile's timing, not the budgets. Unrestricted,
-# the recovery took 119 ps of the tile's 231 ps on ctl_code and 224 of 270
-# on ctl_shift, which the array would have lost.
+# Cells on the paths from the inputs and to the outputs keep their sizes
+# through both steps. Their budgets are the array's estimates, and the array
+# closed its tightest paths (the issue code into tile (3, 3), +5.0 ps in
+# release 1.1) against the tile's real timing. Unrestricted, the recovery
+# took 119 of ctl_code's 231 ps and 224 of ctl_shift's 270 ps, and the
+# repair gave the feedthroughs a faster BUFx4f that hold repair then slowed
+# with a BUFx2, 2.8 ps over their setup budget at sign-off.
 set setup_floor 30
 
 # Gates and buffers from each input but the clock forward to the first
@@ -91,10 +92,10 @@ foreach inst $held {
   $inst setDoNotTouch 1
 }
 repair_timing -recover_power 100
+repair_timing -setup -setup_margin $setup_floor -repair_tns 100
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-repair_timing -setup -setup_margin $setup_floor -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

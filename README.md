@@ -25,7 +25,10 @@ and places spare cells for a later metal-only ECO. The bench is release
 1.1's, locked. Its goals are in the sign-off configurations: at most
 120.8 mW for the array with its 16 tiles, at most 6.94 mW for the tile
 (the tile's budget beside the top's own 9.737 mW), and +5 ps of setup and
-hold slack at both levels. Nothing at the head is signed off yet.
+hold slack at both levels. Nothing at the head is signed off yet. The
+routed tile (`tile-route-5`) draws 5.707 mW on the workload, 26.7% less
+than release 1.1's, but misses setup on its feedthroughs, slew on two tie
+nets and the utilization band.
 
 What has landed:
 
@@ -50,15 +53,26 @@ What has landed:
 
 | target | limit or goal | release 1.1 | release 1.2 | run, commit | state |
 |---|---|---|---|---|---|
-| power, array with 16 tiles | 120.8 mW | 134.25 mW | not yet measured | | open |
-| power, tile | 6.94 mW | 7.782 mW | 5.674 mW estimated at the tree (first RTL version) | tile-lever-trials | open |
-| setup and hold slack, each level | +5 ps | tile +18.7/+10.5, top +5.0/+5.3 ps | not yet measured | | open |
-| flat timing | +5 ps | +10.7/+5.3 ps | not yet measured | | open |
-| tile utilization, spares counted | 57% within 0.5 | 57.3% | not yet measured | | open |
+| power, tile | 6.94 mW | 7.782 mW | 5.707 mW, sign-off's, 26.7% less | tile-route-5 at 3ed8cfb | met |
+| power, array with 16 tiles | 120.8 mW | 134.25 mW | about 101.0 mW, estimated from the tile and release 1.1's top | tile-route-5 | open |
+| setup slack, tile | +5 ps | +18.7 ps | -2.8 ps on 13 feedthroughs | tile-route-5 at 3ed8cfb | missed, fix in the flow |
+| hold slack, tile | +5 ps | +10.5 ps | +15.1 ps | tile-route-5 at 3ed8cfb | met |
+| slew, tile | 320 ps | met | 259 pins up to 1.337 ns on two tie nets | tile-route-5 at 3ed8cfb | missed, fix in the RTL |
+| tile utilization, spares counted | 57% within 0.5 | 57.3% | 58.0% | tile-route-5 at 3ed8cfb | missed |
+| static IR, tile | 0.5% | 0.31% | 0.21% | tile-route-5 at 3ed8cfb | met |
+| DRC, LVS, routing, equivalence, bench, gate simulation, mutants | pass | pass | pass | tile-route-5 at 3ed8cfb | met |
+| setup and hold slack, top; flat timing; skew; IR over both levels | +5 ps; 100 ps; 2% | +5.0/+5.3; +10.7/+5.3; 86.5 ps; 1.33% | top not yet built | | open |
 | outlines, pins, pin order | release 1.1's | | `make handoff` compares them | | open |
 
-Open: the routed and signed-off tile and top, the hand-off views, the
-release run from a fresh clone, and the run records that go with them.
+The tile's misses are read in `runs/tile-route-5.rst`. The feedthroughs'
+setup and the tie nets' slew have their fixes in the flow and the RTL at
+the head, not yet rebuilt. The utilization has no fix yet: against
+release 1.1's tile, the rotation path and the spares add about 74 um2 and
+the smaller tree gives 53 back. Each open item stands in `signoff/pending`.
+
+Open: the tile's three misses above, the top on release 1.2's tile, the
+hand-off views, the release run from a fresh clone, and the run records
+that go with them.
 Release 1.1 builds at commit ad212a3 and release 1.0 at b0e39d1, each
 with `make signoff` in a clean checkout of its commit.
 
