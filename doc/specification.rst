@@ -561,8 +561,11 @@ moved to RVT (``repair_timing -recover_power``), and the paths that this
 takes below a floor of +30 ps are repaired back to it. The recovery works
 by slack alone and cannot take high-activity nets first. The gates and
 buffers on paths from the tile's inputs, and every cell on paths to its
-outputs, keep their sizes. The registers behind the inputs stay free,
-since ``scan_en`` reaches all of them. The tile's port
+outputs, keep their sizes through the recovery and the repair to the floor.
+The registers behind the inputs stay free, since ``scan_en`` reaches all of
+them. When the repair to the floor could work on the feedthroughs too, it
+gave them a faster SLVT buffer, hold repair slowed that with a BUFx2, and
+13 of them missed setup by up to 2.8 ps at sign-off (``tile-route-5``). The tile's port
 budgets are estimates from the floorplan, and the array closed its tightest
 paths (the issue code into tile (3, 3), +5.0 ps in release 1.1) against
 the tile's real timing. Unrestricted, the recovery used 119 ps of the
