@@ -39,6 +39,7 @@ lever-trial-2       cbfp_array  global rte.  -127.4      n/a        n/a       0 
 lever-trial-3       cbfp_tile   clock tree   n/a         n/a        n/a       n/a       n/a    stopped: ctl_code
 tile-route-5        cbfp_tile   clock tree   n/a         n/a        n/a       n/a       n/a    5.644 mW est.
 tile-route-5        cbfp_tile   sign-off     -2.8        -13.0      +15.1     0         0      5.707 mW, 58.0%, FAIL
+tile-route-6        cbfp_tile   global rte.  +13.6 est.  0          +15.2     0         n/a    57.31%
 ==================  ==========  ===========  ==========  =========  ========  ========  =====  =================
 
 "id." marks hold with ideal clocks, and "est." a figure on placement
@@ -62,5 +63,5 @@ counter clear ECO on release 1.0's top), ``handoff-6.rst``,
 ``counter-clear-3.rst`` (release 1.0 and the ECO signed off from a clean
 checkout), ``release-1.1.rst``, ``power-breakdown.rst`` (release 1.1 by
 unit), ``tile-lever-trials.rst`` (the lever trials ``lever-trial-1`` to
-``-3`` at the tile's tree, the trial top, and ``tile-route-5`` at its tree), ``tile-route-5.rst`` and ``spare-cells.rst``. ``mutants.rst`` lists the mutants that survive the
+``-3`` at the tile's tree, the trial top, and ``tile-route-5`` at its tree), ``tile-route-5.rst`` and ``tile-route-6.rst`` and ``spare-cells.rst``. ``mutants.rst`` lists the mutants that survive the
 bench.

@@ -66,9 +66,10 @@ What has landed:
 
 The tile's misses are read in `runs/tile-route-5.rst`. The feedthroughs'
 setup and the tie nets' slew have their fixes in the flow and the RTL at
-the head, not yet rebuilt. The utilization has no fix yet: against
-release 1.1's tile, the rotation path and the spares add about 74 um2 and
-the smaller tree gives 53 back. Each open item stands in `signoff/pending`.
+the head. With them the tile came to 57.31% at global routing with no
+overflow and no setup or hold violation there (`tile-route-6`), but its
+detailed routing and sign-off are not done. Each open item stands in
+`signoff/pending`.
 
 Open: the tile's three misses above, the top on release 1.2's tile, the
 hand-off views, the release run from a fresh clone, and the run records
