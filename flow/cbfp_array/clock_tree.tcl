@@ -364,14 +364,23 @@ puts "Delay buffers of the tree builder removed: $removed"
 # early: an HB4xp67 where the branch is more than 100 ps early, a BUFx12f
 # otherwise. X1 captures the lane counts of the far tiles, so its gate is
 # brought 30 ps later than the rest. The sequencer's issue registers launch
-# the opcode into every tile, and are brought 50 ps earlier: release 1.2's
+# the opcode into every tile, and are brought 40 ps earlier: release 1.2's
 # tile takes ctl_code[2] at its multiply gate's enable, whose clock is not
 # delayed by the tile's deeper tree (view setup 188 ps at SS against
 # release 1.1's 166, insertion 13 to 17 ps more), and at global routing the
-# far tiles (3, 3) and (3, 2) missed by 55 and 50 ps. The issue registers'
-# own inputs had 86 ps of setup slack or more, and their hold paths are
-# repaired after the tree. The 12 registers may come to lie below the
-# tiles' earliest registers, which widens the skew over all flops; the
+# far tiles (3, 3) and (3, 2) missed by 55 and 50 ps (release-1.2-1). In
+# release-1.2-2 they were 50 ps early, which met global routing at +1.7 ps
+# but put the 12 registers, which are op_code's and op_exp's port
+# registers, 54.5 ps before the port registers' mean at SS, over the
+# 50.85 ps port skew limit. The tile's issue inputs now carry a 40 ps
+# minimum input delay (constraints/cbfp_tile.sdc) in place of three hold
+# buffers on ctl_code[0]. At 40 ps the registers should stand about 45 ps
+# before the mean, 6 ps under the limit; on release-1.2-2's routed top
+# ctl_code[1] into tile (3, 3) had 21.9 ps of setup slack at 50 ps, and
+# shares the T1 registers' hold repair with ctl_code[0]. The issue
+# registers' own inputs had 86 ps of setup slack or more, and their hold
+# paths are repaired after the tree. The 12 registers may come to lie below
+# the tiles' earliest registers, which widens the skew over all flops; the
 # array-skew check judges it against its 100 ps.
 set insertion [view_insertion [lindex $::env(SLOW_LIB_FILES) end]]
 set free_root [[lindex [[$block findNet clk_regs] getITerms] 0] getInst]
@@ -389,7 +398,7 @@ proc branch_offset {branch} {
     return 30.0
   }
   if {[string match sequencer/control_gate* $branch]} {
-    return -50.0
+    return -40.0
   }
   return 0.0
 }
@@ -413,7 +422,45 @@ proc stage_name {branch round} {
 # and the gate's other 103 registers came 140 ps late; a feed buffer at the
 # gate ahead of the leaf left two registers 66 ps late, one stage more than
 # their branch.
+#
+# The registers on one side of their branch's mean need not lie together: in
+# release-1.2-2 the early registers of column 0's result gate were eight
+# data flops in the south strip and four saturation flags 140 um north in
+# the control column, and their copy and leaf at the middle drove 100 um of
+# wire each way (83 ps of clock slew at TT against 60). The registers of a
+# side are first split into clusters, joined where two lie within 20 um of
+# each other, and each cluster gets a copy of its own.
 set far_limit 12.0
+set cluster_reach [expr {20 * $dbu}]
+
+# Single-linkage clusters of flops by Manhattan distance
+proc flop_clusters {flops reach} {
+  set clusters {}
+  set left $flops
+  while {[llength $left]} {
+    set left [lassign $left first]
+    set cluster [list $first]
+    set frontier [list $first]
+    while {[llength $frontier]} {
+      set frontier [lassign $frontier flop]
+      lassign [$flop getLocation] x y
+      set rest {}
+      foreach other $left {
+        lassign [$other getLocation] ox oy
+        if {abs($ox - $x) + abs($oy - $y) <= $reach} {
+          lappend cluster $other
+          lappend frontier $other
+        } else {
+          lappend rest $other
+        }
+      }
+      set left $rest
+    }
+    lappend clusters $cluster
+  }
+  return $clusters
+}
+
 set arrivals [clock_arrivals $insertion]
 set far [dict create]
 dict for {inst record} $::registers {
@@ -428,27 +475,32 @@ dict for {inst record} $::registers {
     dict lappend far [list $branch early] $inst
   }
 }
-dict for {key flops} $far {
+dict for {key side_flops} $far {
   lassign $key branch side
-  set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
-  set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
   set gate [$block findInst $branch]
-  set name [stage_name $branch $side]_far_gate
-  set copy [odb::dbInst_create $block [$gate getMaster] $name]
-  $copy setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
-  $copy setPlacementStatus PLACED
-  foreach pin {CLK ENA SE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  set index 0
+  foreach flops [flop_clusters $side_flops $cluster_reach] {
+    set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+    set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+    set suffix [expr {$index == 0 ? $side : "$side$index"}]
+    incr index
+    set name [stage_name $branch $suffix]_far_gate
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    $copy setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set gated_net [odb::dbNet_create $block ${name}_clock]
+    $gated_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated_net
+    set leaf_net [clock_buffer ${name}_leaf [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}] $gated_net]
+    foreach flop $flops {
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect $leaf_net
+    }
+    puts "Far registers of $branch, $side: [llength $flops] of [llength $side_flops] behind copy $name"
   }
-  set gated_net [odb::dbNet_create $block ${name}_clock]
-  $gated_net setSigType CLOCK
-  [$copy findITerm GCLK] connect $gated_net
-  set leaf_net [clock_buffer ${name}_leaf [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}] $gated_net]
-  foreach flop $flops {
-    [$flop findITerm CLK] disconnect
-    [$flop findITerm CLK] connect $leaf_net
-  }
-  puts "Far registers of $branch, $side: [llength $flops] behind a copy of the gate"
 }
 
 set step 18.0
