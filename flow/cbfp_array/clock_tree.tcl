@@ -284,6 +284,80 @@ proc delay_stage {root name {master ""}} {
   return $buffer
 }
 
+# Registers far from their leaf
+#
+# The tree builder's clusters can join registers that lie apart: in the
+# trial of the free tree on release-1.2-2's placement, exponent/empty[8]
+# and [10] in the control column hung on a leaf whose other registers lay
+# 80 um south among the sequencer's (57 ps of clock slew at TT on the
+# estimate, against 60), while another leaf of the same tree and level
+# served the registers beside them. A leaf's place is taken as the median
+# of its registers, since the builder's buffers are moved to them below. A
+# register more than 30 um from its leaf's median moves to the leaf of the
+# same tree and level whose median is nearest, if that is within 15 um;
+# the builder balanced the leaves of one level alike.
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set rehung 0
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(\d+)_\d+__f_(.+)$} [$inst getName] -> level root]} {
+    dict lappend leaves [list $level $root] $inst
+  }
+}
+dict for {key drivers} $leaves {
+  set sinks [dict create]
+  set middle [dict create]
+  foreach driver $drivers {
+    set registers {}
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $driver && ![[$inst getMaster] isBlock]
+          && ![regexp {^(BUF|HB|ICG)} [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    dict set sinks $driver $registers
+    if {[llength $registers]} {
+      dict set middle $driver [list \
+        [median [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]] \
+        [median [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]]]
+    }
+  }
+  dict for {driver registers} $sinks {
+    if {![dict exists $middle $driver]} {
+      continue
+    }
+    lassign [dict get $middle $driver] middle_x middle_y
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      if {abs($x - $middle_x) + abs($y - $middle_y) <= 30 * $dbu} {
+        continue
+      }
+      set nearest NULL
+      set best [expr {15 * $dbu}]
+      dict for {other place} $middle {
+        lassign $place other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other ne $driver && $distance <= $best} {
+          set nearest $other
+          set best $distance
+        }
+      }
+      if {$nearest ne "NULL"} {
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        incr rehung
+        puts "[$inst getName]: from [$driver getName] to [$nearest getName]"
+      }
+    }
+  }
+}
+puts "Registers moved to a nearer leaf: $rehung"
+
 # Leaf buffers among their registers
 #
 # Below a clock gate far from its registers, the builder placed the whole
