@@ -70,15 +70,9 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The sequencer's issue code, shared by all 16 tiles (see ctl_* below), has
-# the same minimum in both modes, since its registers shift like any other.
-set issue_ports [get_ports {ctl_valid ctl_code* ctl_acc* ctl_exp* ctl_stall}]
-set issue_min 40
-
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 2000 [all_inputs -no_clocks]
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-  set_input_delay {*}$outside -min $issue_min $issue_ports
   set_output_delay {*}$outside -max 2000 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
   return
@@ -124,20 +118,8 @@ set_input_delay {*}$outside -min 0 [get_ports north_res*]
 set_output_delay {*}$outside -max 55 [slot_ports south_res {1 2 3}]
 set_output_delay {*}$outside -min 0 [slot_ports south_res {1 2 3}]
 
-# The issue code (ctl_valid, ctl_code, ctl_acc, ctl_exp, ctl_stall) comes
-# from the sequencer's registers to all 16 tiles over one tree, so the far
-# tiles take it late and the near ones early. With a minimum of 0 ps here,
-# release-1.2-2's tile repaired hold on ctl_code[0] with three buffers
-# (about 140 ps at SS) for the T1 registers on gated branches about 20 ps
-# after the tile's mean, which every tile carries, and the far tile (3, 3)
-# then missed setup by 1.0 ps at the top. The tile takes 40 ps as the
-# earliest arrival instead: its T1 registers then need no hold buffers, and
-# the array repairs hold on the near tiles' branches of its tree, where
-# setup has room, against the tile's timing view (the array's sign-off and
-# flat timing judge it with each tile's own paths).
 set_input_delay {*}$outside -max 300 [get_ports {ctl_* rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {ctl_* rst_n}]
-set_input_delay {*}$outside -min $issue_min $issue_ports
 
 set_output_delay {*}$outside -max 500 [get_ports lane_count*]
 set_output_delay {*}$outside -min 0 [get_ports lane_count*]

@@ -283,7 +283,28 @@ register's clock-to-output as 60 ps. So the tile's own operands arrive at
 410 ps (row 3, three crossings), and its own result and ``lane_sat`` must
 leave by 587 ps after the edge (400 ps of output delay). The ``ctl_*``
 inputs arrive at 300 ps, and ``lane_count`` leaves with 500 ps to spare
-for X1. The feedthroughs get about 100 ps each. ``constraints/cbfp_tile.sdc`` sets these
+for X1. The issue code (``ctl_valid``, ``ctl_code``, ``ctl_acc``,
+``ctl_exp``, ``ctl_stall``) reaches all 16 tiles from the sequencer's
+registers over one tree, late at the far tiles and early at the near ones:
+at FF in ``release-1.2-2``'s flat timing, tile (0, 0) took ``ctl_code[0]``
+about 2 ps before its mean clock arrival, so the floor of 0 ps is real.
+Hold repair buffers a path at the first driver whose loads include a
+violation, which for an input is the port's own net, so in
+``release-1.2-2`` three hold buffers (about 90 ps at SS) sat on
+``ctl_code[0]`` ahead of its input buffer, for the T1 registers behind the
+multiply and update gates, about 20 ps after the tile's mean at FF. They
+delayed ``t1_drain``'s path too, which needed none of them (19.6 ps of
+hold without), and which is setup's path at the top: the far tile (3, 3)
+missed setup there by 1.0 ps. Since then, where an issue input drives both
+register inputs and logic after its input buffer, the tile's flow moves
+the register inputs behind a buffer of their own and holds the port's net
+and the input buffer's net from repair (dont_touch), so that hold buffers
+go on the registers' branches (``flow/cbfp_tile/clock.tcl``). In a trial
+on ``release-1.2-2``'s placement (``tile-branch-trial``), the paths from
+``ctl_code[0]``, ``ctl_code[1]``, ``ctl_code[2]`` and ``ctl_valid`` gained
+89, 33, 99 and 38 ps of setup slack at SS after the tree, with every hold
+path from the issue inputs at 15.2 ps or more at FF against the 15 ps
+margin. The feedthroughs get about 100 ps each. ``constraints/cbfp_tile.sdc`` sets these
 numbers and shows the sums.
 
 At the top, the operand inputs arrive 410 ps after the edge at the
@@ -424,23 +445,25 @@ a leaf off the tile tree's buffer in its channel and are balanced to the
 target like any branch.
 
 Since release 1.2 the sequencer's issue registers (issue code, accumulator
-and exponent, 12 flops behind one gate) are clocked 50 ps early. Release
+and exponent, 12 flops behind one gate) are clocked 25 ps early. Release
 1.2's tile takes ``ctl_code[2]`` at the enable of its multiply gate, whose
-clock is not delayed by the tile's deeper tree: the tile's view asks for
+clock is not delayed by the tile's deeper tree: the tile's view asked for
 188 ps of setup at SS there against release 1.1's 166 ps, and its insertion
 delay is 13 to 17 ps longer, which moves the top's balance target later by
 12 ps. With the target as before, the issue code into tiles (3, 3) and
 (3, 2) missed by 55 and 50 ps at global routing (``release-1.2-1``). The
 issue registers' own inputs had 86 ps of setup or more to spare, and their
-hold paths take buffers after the tree (78 more than without the offset).
-The offset is not settled. The issue registers are the port registers of
-``op_code`` and ``op_exp``, and at 50 ps they stood 54.5 ps before the mean
-at sign-off, over the 50.85 ps port skew bound; they also became the
-earliest flops of the die (skew over all flops 95.6 ps at SS). The top's
-sign-off still read -1.0 ps at tile (3, 3), now at ``ctl_code[0]``, whose
-view setup grew from 61 to 105 ps with the rotation path's selects, through
-the tile's view, where flat timing through the tile's netlist reads
-+15.3 ps (``release-1.2-2``).
+hold paths take buffers after the tree. The issue registers are the port
+registers of ``op_code`` and ``op_exp``: at 50 ps early
+(``release-1.2-2``) they stood 54.5 ps before the port registers' mean at
+sign-off, over the 50.85 ps port skew bound, and the top still read
+-1.0 ps at tile (3, 3) ``ctl_code[0]``, whose view setup had grown from 61
+to 105 ps with the tile's hold buffers (see the tile's port budgets above).
+With those buffers off the trunk, 25 ps is taken. On ``release-1.2-2``'s
+routed top, ``ctl_code[1]`` into tile (3, 3) had the least slack after
+``ctl_code[0]`` (+21.9 ps at 50 ps), and the trial gave it 33 ps more, so
+25 ps should leave it about 30 ps, with the registers about 30 ps before
+the port registers' mean.
 
 The tree builder can hang a few registers far from the rest of their branch,
 which then arrive late or early. The result column's saturation flags in the
@@ -451,7 +474,20 @@ like any branch. A leaf on the gate's own net made the ICGx1 drive the long
 wire, and a feed buffer at the gate left such registers a stage late
 (``array-copy-trial``). In ``array-route-4`` only late registers (25 ps)
 were taken, and column 0's flags stood 22 ps early at the tree and 55 ps
-once routed, over the 50.85 ps of port skew.
+once routed, over the 50.85 ps of port skew. The registers on one side of
+a branch's mean are split by place first (joined where two lie within
+20 um), and each group gets its own copy: in ``release-1.2-2`` one copy
+served column 0's early data flops in the south strip and four saturation
+flags 140 um north, and its leaf drove 100 um of wire each way (83.2 ps of
+clock slew at TT against 60).
+
+The builder's own clusters can also join registers that lie apart. A
+register more than 30 um from the median of its leaf's registers moves to
+the leaf of the same tree and level whose registers' median is within
+15 um of it. In a trial on ``release-1.2-2``'s placement (``cts-trial``),
+two of the control column's empty flags hung on a leaf 80 um south (57 ps
+at TT on the placement estimate); with both changes the worst clock pin
+there read 24.8 ps, against 88 ps before.
 
 At the top, a gate can sit far from its flops (the result register's
 gates were up to 130 um away), and the tree builder then placed the whole

@@ -438,7 +438,7 @@ puts "Delay buffers of the tree builder removed: $removed"
 # early: an HB4xp67 where the branch is more than 100 ps early, a BUFx12f
 # otherwise. X1 captures the lane counts of the far tiles, so its gate is
 # brought 30 ps later than the rest. The sequencer's issue registers launch
-# the opcode into every tile, and are brought 40 ps earlier: release 1.2's
+# the opcode into every tile, and are brought 25 ps earlier: release 1.2's
 # tile takes ctl_code[2] at its multiply gate's enable, whose clock is not
 # delayed by the tile's deeper tree (view setup 188 ps at SS against
 # release 1.1's 166, insertion 13 to 17 ps more), and at global routing the
@@ -446,12 +446,14 @@ puts "Delay buffers of the tree builder removed: $removed"
 # release-1.2-2 they were 50 ps early, which met global routing at +1.7 ps
 # but put the 12 registers, which are op_code's and op_exp's port
 # registers, 54.5 ps before the port registers' mean at SS, over the
-# 50.85 ps port skew limit. The tile's issue inputs now carry a 40 ps
-# minimum input delay (constraints/cbfp_tile.sdc) in place of three hold
-# buffers on ctl_code[0]. At 40 ps the registers should stand about 45 ps
-# before the mean, 6 ps under the limit; on release-1.2-2's routed top
-# ctl_code[1] into tile (3, 3) had 21.9 ps of setup slack at 50 ps, and
-# shares the T1 registers' hold repair with ctl_code[0]. The issue
+# 50.85 ps port skew limit, and the routed top still missed by 1.0 ps at
+# tile (3, 3) ctl_code[0]. The tile's issue inputs now keep hold buffers off
+# their trunk (flow/cbfp_tile/clock.tcl), which in a trial gave their paths
+# 89 ps (ctl_code[0]), 33 ps (ctl_code[1]) and 99 ps (ctl_code[2]) more
+# setup slack at SS after the tile's tree. On release-1.2-2's routed top,
+# ctl_code[1] into tile (3, 3) had the least slack after ctl_code[0]
+# (+21.9 ps at 50 ps), so 25 ps should leave it about 30 ps, with the
+# registers about 30 ps before the port registers' mean. The issue
 # registers' own inputs had 86 ps of setup slack or more, and their hold
 # paths are repaired after the tree. The 12 registers may come to lie below
 # the tiles' earliest registers, which widens the skew over all flops; the
@@ -472,7 +474,7 @@ proc branch_offset {branch} {
     return 30.0
   }
   if {[string match sequencer/control_gate* $branch]} {
-    return -40.0
+    return -25.0
   }
   return 0.0
 }

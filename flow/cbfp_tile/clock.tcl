@@ -2,6 +2,86 @@
 
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
+
+# Issue code: hold buffers on the registers' branches, not on the trunk
+#
+# The issue code (ctl_valid, ctl_code, ctl_acc, ctl_exp, ctl_stall) reaches
+# all 16 tiles from the array's sequencer, and the far tile (3, 3) takes it
+# last: its setup at the top rests on the tile's paths from these inputs.
+# Hold repair buffers a path at the first driver whose loads include a
+# violation, which for an input is the port's own net. In release-1.2-2 it
+# put three BUFx2 (about 90 ps at SS) on ctl_code[0] ahead of its input
+# buffer, for the T1 registers behind the multiply and update gates
+# (t1_conjugate, t1_swap, t1_negate_rotated_*, clocked about 20 ps after
+# the tile's mean at FF), and with them on t1_drain's path, which is setup's
+# at the top; t1_drain itself kept 19.6 ps of hold without them. The top
+# then missed setup at tile (3, 3) ctl_code[0] by 1.0 ps.
+#
+# Where an issue input's net, after its input buffer, drives both register
+# inputs and logic, the register inputs move behind a buffer of their own,
+# and the port's net and the input buffer's net are marked dont_touch, which
+# repair (setup and hold below, and at global routing) honours. Hold repair then
+# buffers each register's branch, and the logic keeps its path.
+set block [ord::get_db_block]
+set branch_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set trunks {}
+set branched 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ctl_valid|ctl_code|ctl_acc|ctl_exp|ctl_stall)} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set trunk [list $net]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set single [lindex $loads 0]
+    if {[llength $loads] == 1 && [string match BUF* [[[$single getInst] getMaster] getName]]} {
+      set net [[[$single getInst] findITerm Y] getNet]
+      lappend trunk $net
+      continue
+    }
+    break
+  }
+  set registers {}
+  set logic {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend registers $iterm
+    } else {
+      lappend logic $iterm
+    }
+  }
+  if {[llength $registers] == 0 || [llength $logic] == 0} {
+    continue
+  }
+  set name issue_branch_[string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $branch_master $name]
+  set xs [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch_net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  lappend trunks {*}$trunk
+  incr branched
+  puts "[$bterm getName]: [llength $registers] register inputs behind $name, [llength $logic] logic inputs on the trunk"
+}
+foreach net $trunks {
+  $net setDoNotTouch 1
+}
+puts "Issue inputs: $branched branch buffers, [llength $trunks] trunk nets held from hold repair"
+global_connect
 estimate_parasitics -placement
 
 repair_timing_helper
@@ -96,6 +176,7 @@ repair_timing -setup -setup_margin $setup_floor -repair_tns 100
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
