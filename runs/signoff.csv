@@ -16,15 +16,15 @@ cbfp_array,timed_endpoints,13388
 cbfp_array,wire_length_um,196490
 cbfp_tile,bench_drain_latency_cycles,7
 cbfp_tile,bench_ops_per_cycle,1
-cbfp_tile,cell_area_um2,2594.5
+cbfp_tile,cell_area_um2,2594.64
 cbfp_tile,core_area_um2,4564.3
 cbfp_tile,die_area_um2,4860.91
 cbfp_tile,excepted_endpoints,0
 cbfp_tile,exceptions,2
-cbfp_tile,hold_slack_ns,0.014402
+cbfp_tile,hold_slack_ns,0.014231
 cbfp_tile,period_ns,1.017
-cbfp_tile,power_mw,5.60927
-cbfp_tile,setup_slack_ns,0.017981
+cbfp_tile,power_mw,5.60822
+cbfp_tile,setup_slack_ns,0.01804
 cbfp_tile,synth_cells,16830
 cbfp_tile,timed_endpoints,9852
-cbfp_tile,wire_length_um,98716.8
+cbfp_tile,wire_length_um,98705.8
