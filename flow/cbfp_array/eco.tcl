@@ -270,6 +270,19 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max -digits 2
 repair_timing -setup -setup_margin 17 -skip_buffer_removal
 
+# The second setup round's resized cells are timed on global routing's
+# estimate until the extraction is read again. In release-1.2-3 that round
+# sized sequencer/issue_code[2] up (SDFHx2 to SDFHx4, 14 ps less
+# clock-to-output at SS), hold repair read +8.2 ps over every endpoint on
+# its estimate, and the extracted result read +3.66 ps at SS into
+# sequencer/port_issue, under the +5 ps goal. The extraction is read once
+# more before hold repair.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+
 # Hold repair, with more margin at the compute inputs
 #
 # The input budgets count from the register whose clock arrives nearest the
