@@ -271,12 +271,13 @@ report_worst_slack -max -digits 2
 repair_timing -setup -setup_margin 17 -skip_buffer_removal
 
 # The second setup round's resized cells are timed on global routing's
-# estimate until the extraction is read again. In release-1.2-3 that round
-# sized sequencer/issue_code[2] up (SDFHx2 to SDFHx4, 14 ps less
-# clock-to-output at SS), hold repair read +8.2 ps over every endpoint on
-# its estimate, and the extracted result read +3.66 ps at SS into
-# sequencer/port_issue, under the +5 ps goal. The extraction is read once
-# more before hold repair.
+# estimate until the extraction is read again, which is done once more
+# before hold repair. In release-1.2-3 the setup rounds sized
+# sequencer/issue_code[2] up (SDFHx2 to SDFHx4, 14 ps less clock-to-output
+# at SS), hold repair read +8.2 ps over every endpoint, and the routed,
+# extracted result read +3.66 ps at SS into sequencer/port_issue, under the
+# +5 ps goal; with the extraction read again here it read +3.65 ps, so the
+# estimate was not the cause, and the hold margin below is raised instead.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -303,7 +304,12 @@ set_input_delay {*}[at_mean_arrival clk] -min -20 $early_inputs
 
 # The platform bars the delay cells with every *xp* cell.
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 8 -skip_buffer_removal
+#
+# The margin is 13 ps: at 8 ps, release-1.2-3's hold repair left +8.2 ps
+# on this session's timing and the routed, extracted top read +3.65 ps at
+# SS (sequencer/port_issue, from the issue code's register), so routing
+# and extraction took up to 4.6 ps there.
+repair_timing -hold -hold_margin 13 -skip_buffer_removal
 
 # Placement of new and resized cells
 #
