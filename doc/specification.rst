@@ -463,7 +463,9 @@ With those buffers off the trunk, 25 ps is taken. On ``release-1.2-2``'s
 routed top, ``ctl_code[1]`` into tile (3, 3) had the least slack after
 ``ctl_code[0]`` (+21.9 ps at 50 ps), and the trial gave it 33 ps more, so
 25 ps should leave it about 30 ps, with the registers about 30 ps before
-the port registers' mean.
+the port registers' mean. In ``release-1.2-3`` the top's sign-off read
++8.7 ps of setup (``count_issue`` into tile (3, 3) ``ctl_valid``) and
+36.6 ps of port skew, now at the X1 registers.
 
 The tree builder can hang a few registers far from the rest of their branch,
 which then arrive late or early. The result column's saturation flags in the

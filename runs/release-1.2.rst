@@ -39,9 +39,26 @@ commit leaves as it was is taken over, not built again.
     again from the same routed database, and the last is the top signed off
     below.
 
+``release-1.2-3``
+    A clone of e577f60 with an empty build folder, ``make signoff
+    SIGNOFF_FLAGS=--record`` (eight threads; the sign-offs at six and
+    eight). It built the tile from RTL to GDS in 66 minutes (SIGNOFF PASS,
+    27 checks, ``--record``; then SIGNOFF PASS, 28 checks, ``--release`` at
+    7a8b468, which adds only the tile's record), and the top from RTL to
+    its routed database. The routed top read -23.9 ps of setup and
+    -11.25 ps of hold before the ECO stage (16 tile pins over the views'
+    120 ps input slew), and +8.72 and +3.66 ps after it (hold at SS into
+    ``sequencer/port_issue``, under the +5 ps goal). Commit 566c02c read
+    the extraction again before hold repair (+9.18 and +3.65 ps), and
+    commit afea93d raised the ECO's hold margin from 8 to 13 ps (47 hold
+    buffers; +8.73 and +12.99 ps on the stage's own extraction). Each time
+    the clone moved to the new commit and ``make signoff`` ran again in the
+    same build folder: every stage up to the routed top was up to date by
+    content, and the ECO stage and everything after it ran again.
+
 A single uninterrupted ``make signoff`` from an empty build folder at one
-commit has not been run for release 1.2: the flow changed four times after
-``release-1.2-1`` started, and the top is not signed off (below).
+commit has not been run for release 1.2: ``release-1.2-3`` came nearest,
+but the top's ECO stage changed twice while it ran.
 
 Sign-off
 --------
@@ -52,50 +69,65 @@ Configuration          Run                                            Verdict
 ``cbfp_tile``          ``--record``, ``release-1.2-1`` at bde4d78     SIGNOFF PASS, 27 checks
 ``cbfp_tile``          ``--release``, ``release-1.2-2`` at 5446f29    SIGNOFF PASS, 28 checks
 ``cbfp_array``         ``--record``, ``release-1.2-2`` at aed9f6f     SIGNOFF FAIL, 26 passed
+``cbfp_tile``          ``--record``, ``release-1.2-3`` at e577f60     SIGNOFF PASS, 27 checks
+``cbfp_tile``          ``--release``, ``release-1.2-3`` at 7a8b468    SIGNOFF PASS, 28 checks
+``cbfp_array``         ``--record``, ``release-1.2-3`` at afea93d     SIGNOFF FAIL, 25 passed
 =====================  =============================================  ===========================
 
-The tile's ``--release`` run read the same databases as its ``--record``
-run (the build folder was copied, and every tile stage was up to date).
+``release-1.2-2``'s tile ``--release`` run read the same databases as its
+``--record`` run (the build folder was copied, and every tile stage was up
+to date). ``release-1.2-3``'s tile runs read its own build folder; 7a8b468
+adds only the tile's row of ``runs/signoff.csv`` to e577f60. Its tile
+sign-off ran a third time, at afea93d with ``--record``, when ``make
+signoff`` ran again there (SIGNOFF PASS, the same figures).
 
 Tile
 ----
 
-The tile's figures from its release run, against release 1.1's
-(``counter-clear-3``):
+The tile's figures from its sign-off in ``release-1.2-3`` (e577f60,
+``--record``), against release 1.1's (``counter-clear-3``) and
+``release-1.2-2``'s (5446f29, ``--release``):
 
-==================================  ============  ============
-Figure                              Release 1.1   Release 1.2
-==================================  ============  ============
-power on the workload, TT           7.782 mW      5.609 mW
-setup slack, SS                     +18.7 ps      +18.0 ps
-hold slack, FF                      +10.5 ps      +14.4 ps
-utilization, spares counted         57.3%         57.31%
-cell area                           2,593.6 um2   2,594.5 um2
-static IR drop                      0.31%         0.30%
-clock skew, clock slew              n/a           46.0 ps, 36.9 ps
-wire length                         95,386 um     98,717 um
-mutants, all and control            30/30, 18/20  30/30, 18/20
-==================================  ============  ============
+==================================  ============  =============  =============
+Figure                              Release 1.1   release-1.2-2  release-1.2-3
+==================================  ============  =============  =============
+power on the workload, TT           7.782 mW      5.609 mW       5.608 mW
+setup slack, SS                     +18.7 ps      +18.0 ps       +18.0 ps
+hold slack, FF                      +10.5 ps      +14.4 ps       +14.2 ps
+utilization, spares counted         57.3%         57.31%         57.32%
+cell area                           2,593.6 um2   2,594.5 um2    2,594.6 um2
+static IR drop                      0.31%         0.30%          0.30%
+clock skew, clock slew              n/a           46.0, 36.9 ps  45.7, 37.4 ps
+wire length                         95,386 um     98,717 um      98,706 um
+mutants, all and control            30/30, 18/20  30/30, 18/20   30/30, 18/20
+==================================  ============  =============  =============
 
-By unit (``scripts/power_breakdown.py`` on the release run's folder; the
-instances add up to sign-off's 5.6093 mW):
+The tile's timing view at SS asks for less setup at the issue inputs than
+``release-1.2-2``'s (the first entry of each table in
+``cbfp_tile_slow.lib``): ``ctl_code[0]`` -19.9 ps against 61.1 ps,
+``ctl_code[1]`` 61.5 against 95.7, ``ctl_code[2]`` 42.3 against 137.6 and
+``ctl_valid`` 63.0 against 103.4; ``ctl_acc``, ``ctl_exp`` and
+``ctl_stall`` are as they were.
+
+By unit (``scripts/power_breakdown.py`` on ``release-1.2-3``'s sign-off
+folder; the instances add up to sign-off's 5.6082 mW):
 
 ================================  ======  ========  =============
 Unit                              Cells   mW        release 1.1
 ================================  ======  ========  =============
-alignment (to R and S)             2,884    1.186   1.151
-accumulator file and read port     3,077    0.900   0.970
+alignment (to R and S)             2,884    1.187   1.151
+accumulator file and read port     3,077    0.899   0.970
 clock tree                           349    0.861   1.493
 multipliers (to M1)                7,288    0.821   2.202
-adders and drain rounding (to D)   1,217    0.622   0.630
+adders and drain rounding (to D)   1,217    0.623   0.630
 product sum (M1 to M2)             1,557    0.319   0.525
-operand registers (T1)               400    0.166   0.231
+operand registers (T1)               401    0.165   0.231
 rotation path (T1 to M2)             245    0.160   new
 feedthroughs, A, B and results       288    0.420   0.418
 sign count (L)                       444    0.103   0.107
-scan, reset, stall, valid bits       462    0.051   0.055
+scan, reset, stall, valid bits       463    0.051   0.055
 other (drives no endpoint)           108    0.000   0.000
-total                             18,319    5.609   7.782
+total                             18,321    5.608   7.782
 ================================  ======  ========  =============
 
 The tile's scan chains shift through at the release commit's netlist
@@ -103,6 +135,63 @@ The tile's scan chains shift through at the release commit's netlist
 
 Top
 ---
+
+The top's sign-off in ``release-1.2-3`` (afea93d, ``--record``, eight
+threads, 50 minutes) failed one real check, routing; ``slack``,
+``clocks`` and ``goals`` failed only on ``signoff/pending`` rows of
+``release-1.2-2``'s misses that nothing failed under any more (those rows
+are gone now)::
+
+    FAIL  slack        30 of 31 items passed, 65 s
+            fail pending/setup/func/SS: nothing fails under the pending row cbfp_array:slack:setup/func/SS: remove the row
+    FAIL  clocks       16 of 18 items passed, 504 s
+            fail pending/port_skew/*: nothing fails under the pending row cbfp_array:clocks:port_skew/*: remove the row
+            fail pending/slew/*: nothing fails under the pending row cbfp_array:clocks:slew/*: remove the row
+    FAIL  routing      5 of 7 items passed, 753 s
+            fail rules/Corner_Spacing/M2: 3 in .../routing/violations.txt: exponent/_1019_ and exponent/net5728 at 29.534 162.405 um, exponent/_1422_ and net10875 at 22.730 15...
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: clknet_leaf_0_sequencer/g_column[3].column_clock and net7285 at 295.443 7.238 um
+    PASS  drc          3 of 3 items passed, 2960 s
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail pending/setup_slack_ns: nothing fails under the pending row cbfp_array:goals:setup_slack_ns: remove the row
+    SIGNOFF FAIL cbfp_array (not signed off): 25 passed; failed: routing, slack, clocks, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================  ============  =============  =============
+Figure                              Release 1.1   release-1.2-2  release-1.2-3
+==================================  ============  =============  =============
+power, array with 16 tiles          134.25 mW     99.05 mW       98.96 mW
+power, top's own logic              9.737 mW      9.307 mW       9.230 mW
+top's clock tree                    3.489 mW      3.016 mW       2.982 mW
+setup slack, SS (tile views)        +5.0 ps       -1.0 ps        +8.7 ps
+hold slack, worst corner            +5.4 ps       +5.1 ps        +13.1 ps (SS)
+port skew, clock slew               32.2, 53.2    54.5, 83.2 ps  36.6, 31.8 ps
+clock skew (sign-off's figure)      64.8 ps       95.6 ps        72.9 ps
+static IR drop, top alone           1.02%         0.73%          0.73%
+cell area                           2,121.2 um2   2,204.4 um2    2,204.1 um2
+wire length                         194,329 um    196,490 um     193,883 um
+mutants, all and control            27/30, 17/20  27/30, 17/20   27/30, 17/20
+routing rules                       pass          pass           4 corner spacing items
+==================================  ============  =============  =============
+
+The worst setup path is ``sequencer/count_issue`` into tile (3, 3)
+``ctl_valid``. The worst hold at SS runs from
+``tracking/s_drain`` to ``result/res_valid``, at FF from
+``tracking/t1_acc[2]`` into a scan input. The four routing items lie
+between a net that the ECO stage routed again (``exponent/net5728``,
+``net10875``, ``net5779``, and the leaf net of
+``sequencer/g_column[3].column_clock``, which ran over a changed cell) and
+a held net's or a cell's shape. That ECO routed 255 nets around 47 hold
+buffers and 16 slew buffers; ``release-1.2-2``'s, with 15 hold buffers,
+left none. The router holds every other net as obstructions and does not
+check convex corners against them (``array-eco-5.rst``).
+
+The top's own power by unit (``scripts/power_breakdown.py`` on
+``release-1.2-3``; the 697 spare cells draw nothing): clock tree
+2.982 mW, port register P 2.700 mW (A and B), block-exponent loop
+1.352 mW, operand strip 0.870 mW, sequencer 0.727 mW, result register Q
+0.370 mW, bus registers 0.133 mW, scan and reset 0.095 mW.
+
+``release-1.2-2``
+~~~~~~~~~~~~~~~~~
 
 The top's sign-off (``release-1.2-2`` at aed9f6f, ``--record``, ten
 threads, 55 minutes) passed 26 checks and failed three::
@@ -151,9 +240,13 @@ release 1.2's T1 registers behind the multiply and update gates
 (``t1_conjugate``, ``t1_swap``, ``t1_negate_rotated_*``), clocked about
 20 ps after the tile's mean arrival at FF, against the tile's minimum input
 delay of 0 ps; at FF those paths keep 28 to 39 ps of hold slack with them.
-The array delivers the issue code hundreds of picoseconds after the edge,
-so a minimum input delay for ``ctl_*`` nearer the array's would let the
-tile drop them. The attempts:
+At FF the near tile (0, 0) takes the issue code about 2 ps before its
+mean clock arrival (flat timing at ``release-1.2-2``), so the tile's
+minimum input delay of 0 ps is real, and the locked port budget keeps it
+there. The buffers stood on the trunk because hold repair buffers a path
+at its first driver whose loads include a violation, here the port's own
+net; ``t1_drain``, setup's path at the top, kept 19.6 ps of hold at FF
+without them. The attempts:
 
 =============================================  ===============  ====================
 Attempt                                        Routed, ECO      State
@@ -162,7 +255,27 @@ issue registers 50 ps early (e164ade)          -55 -> +1.7 ps   at global routin
 ECO margins 17 and 8 ps (9b1984e)              -0.79 ps         hold +3.5 -> +5.1 ps
 extraction re-read between rounds (aed9f6f)    -1.00 ps         signed-off database
 second round without threshold swaps           -1.00 ps         probe, not landed
+tile: issue inputs' minimum delay 40 ps        not built        refused (see below)
+  (7ea2f4c)
+tile: issue hold buffers off the trunk, issue  see release-1.2-3  ``release-1.2-3``
+  registers 25 ps early (e577f60)
 =============================================  ===============  ====================
+
+Commit 7ea2f4c gave the tile's issue inputs a minimum input delay of
+40 ps. Sign-off's constraint check refused it in the tile's early run
+(``make ci``): the locked port budget for ``ctl_*`` asks for a minimum of
+at most 0 ps. The build started on it was stopped in the tile's detailed
+routing. Commit e577f60 keeps the 0 ps floor and moves the hold buffers
+instead: where an issue input drives register inputs and logic after its
+input buffer, the register inputs move behind a buffer of their own, and
+the port's and the input buffer's nets are held from repair (dont_touch),
+so hold repair buffers the registers' branches. In ``tile-branch-trial``
+(the tile's tree and global routing on ``release-1.2-2``'s placement) the
+paths from ``ctl_code[0]``, ``ctl_code[1]``, ``ctl_code[2]`` and
+``ctl_valid`` gained 89, 33, 99 and 38 ps of setup slack at SS after the
+tree (placement estimate), hold from every issue input stayed at 15.2 ps
+or more at FF, 714 hold buffers against 716, and global routing read the
+same +12.9 ps as before.
 
 After each ECO repair the stage's own timing read +10.6 to +17.9 ps,
 and its extraction of the routed result -0.8 to -1.0 ps: the repair swaps
@@ -175,42 +288,65 @@ the mean, against a bound of 50.85 ps. The clock slew miss is on the copy
 of column 0's result gate that the tree step makes for its early far
 registers: 12 saturation flags and one more flop hang on one BUFx12f leaf
 (83.2 ps at TT); release 1.1's tree made no such copy for that column.
+Read from the database, that copy served two groups 140 um apart: four
+saturation flags in the control column and eight data flops in the south
+strip, with the copy and its leaf between them.
+
+Commits 7ea2f4c and c45c267 change the top's tree step. Far registers on
+one side of their branch are split by place (joined within 20 um), each
+group with its own copy of the gate, and a register more than 30 um from
+the median of its leaf's registers moves to the leaf of the same tree and
+level nearest it (within 15 um): two of the control column's empty flags
+hung on a leaf 80 um south, at 57 ps on the placement estimate.
+``cts-trial`` ran the tree step on ``release-1.2-2``'s placement and tile:
+the worst clock pin at TT on the placement estimate fell from 88.0 ps to
+24.8 ps, and the issue registers stood 36 ps before the tiles' mean at
+40 ps early.
 
 Project checks
 --------------
 
+From ``release-1.2-3``'s last ``make signoff`` at afea93d (its fourth
+phase, after the top's sign-off), and ``make handoff HANDOFF_BUILD=`` on
+the same databases:
+
 =================================  ==================================================  =========================
 Check                              Result                                              Run
 =================================  ==================================================  =========================
-scan shift through every chain     PASS, 21 chains of the top and 4 of the tile         ``make array-scan-shift``
-four-state reset simulation        PASS                                                ``make ci`` at 6e2c917
-flat timing                        setup +15.3 ps at SS, hold +5.4 ps at FF, PASS       ``make flat-timing``
-IR over both levels                1.030% VDD, 0.872% VSS, PASS                         ``make ir-total``
-skew over all flops                95.6 ps at SS, 70.8 ps at FF, PASS                   ``make array-skew``
-final targets                      tile 57.3%, SLVT 0.1% and 1.4%, PASS                 ``make final-targets``
+scan shift through every chain     top: still running when this was written            ``make array-scan-shift``
+                                   tile: PASS, 4 chains of 572 and 573 flops            ``make tile-scan-check``
+four-state reset simulation        PASS, both release orders                           ``make four-state``
+flat timing                        setup +5.7 ps at SS (tile (3, 1) ``lane_count``      ``make flat-timing``
+                                   into X1), hold +7.9 ps at FF, PASS
+IR over both levels                1.030% VDD, 0.874% VSS, PASS                         ``make ir-total``
+skew over all flops                92.2 ps at SS, 68.8 ps at FF, PASS                   ``make array-skew``
+final targets                      tile 57.3% (0.27 points of spares), SLVT 0.1% and    ``make final-targets``
+                                   1.4%, PASS
 hand-off views                     outlines, pins and pin order equal release 1.1's,    ``make handoff``
-                                   52 of 52 read-back checks
+                                   52 of 52 read-back checks, PASS
 =================================  ==================================================  =========================
 
-Each ran on ``release-1.2-2``'s databases and sign-off folders at aed9f6f
-or, for the read-back, ac66bcf, which teaches it to pass over spare flops
-as the other scan scripts do (with one unchained functional flop added to
-the tile's netlist it fails at both levels). The skew over all flops is
-95.6 ps at SS, up from 86.5 ps, since the issue registers became the
-earliest flops of the die.
+Flat setup fell from +15.3 ps (``release-1.2-2``) to +5.7 ps, on the lane
+count of tile (3, 1) into the X1 row register; the top's sign-off, which
+times the tiles by their views, reads no path under +8.7 ps, and why the
+flat path reads less there was not analysed. The issue code's top-to-tile
+paths read +49.0 ps or more flat. ``make ci`` passed at
+e577f60 from a fresh clone with an empty HOME (6 of 6 steps, 785 s).
 
 Open
 ----
 
-- The top is not signed off: setup -1.0 ps on the tile's view (goal
-  +5 ps), port skew and clock slew, each in ``signoff/pending``. Where the
-  next attempt can start: the tile's hold buffers on ``ctl_code[0]`` (a
-  minimum input delay for ``ctl_*`` nearer what the array delivers), the
-  view's 16 ps against flat timing, the 79 ps wire into tile (3, 3); an
-  issue offset within about 45 ps; a leaf of its own for each side of
-  column 0's saturation flags.
-- ``signoff run --release`` at the top, and one ``make signoff`` from an
-  empty build folder at a single release commit.
-- ``runs/signoff.csv`` holds both levels' figures from ``release-1.2-2``;
-  the top's come from the run that failed the items above. Release 1.1's
+- The top is not signed off: four corner spacing items from the ECO
+  stage's routing (``signoff/pending``). Every other check of the top
+  passes. The next attempt routes the flagged nets again with their held
+  neighbours free, or moves the cells beside them.
+- ``signoff run --release`` at the top, once it signs off.
+- One ``make signoff`` from an empty build folder at one commit:
+  ``release-1.2-3`` ran ``make signoff`` three times in one build folder,
+  at e577f60 (from empty), 566c02c and afea93d; the last two changed only
+  the top's ECO stage, and every stage before it was up to date by content.
+- Flat setup at +5.7 ps leaves 0.7 ps over its +5 ps target, on a tile
+  output (``lane_count``) into the top.
+- ``runs/signoff.csv`` holds both levels' figures from ``release-1.2-3``;
+  the top's come from the run that failed routing. Release 1.1's
   ``cbfp_array-counter_clear`` rows left it with their configuration.

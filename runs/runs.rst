@@ -49,6 +49,13 @@ release-1.2-2       cbfp_array  ECO          -0.79       -0.8       +5.1      n/
 release-1.2-2       cbfp_array  ECO          -1.00       -1.0       +5.1      n/a       0      extraction re-read
 release-1.2-2       cbfp_tile   sign-off     +18.0       0          +14.4     0         0      --release, PASS
 release-1.2-2       cbfp_array  sign-off     -1.0        -1.0       +5.1      0         0      99.05 mW, FAIL, rec.
+cts-trial           cbfp_array  clock tree   n/a         n/a        n/a       n/a       n/a    clock slew 24.8 ps est.
+tile-branch-trial   cbfp_tile   global rte.  +12.9 est.  0          +15.2     0         n/a    issue paths +33 to +99
+release-1.2-3       cbfp_tile   sign-off     +18.0       0          +14.2     0         0      PASS, rec.; --release
+release-1.2-3       cbfp_array  route        -23.9       n/a        -11.25    0         0      before ECO, 16 slews
+release-1.2-3       cbfp_array  ECO          +8.72       0          +3.66     n/a       0      margin 8, hold at SS
+release-1.2-3       cbfp_array  ECO          +9.18       0          +3.65     n/a       0      re-read, hold at SS
+release-1.2-3       cbfp_array  ECO          +8.73       0          +12.99    n/a       0      hold margin 13
 ==================  ==========  ===========  ==========  =========  ========  ========  =====  =================
 
 "id." marks hold with ideal clocks, and "est." a figure on placement
@@ -72,5 +79,5 @@ counter clear ECO on release 1.0's top), ``handoff-6.rst``,
 ``counter-clear-3.rst`` (release 1.0 and the ECO signed off from a clean
 checkout), ``release-1.1.rst``, ``power-breakdown.rst`` (release 1.1 by
 unit), ``tile-lever-trials.rst`` (the lever trials ``lever-trial-1`` to
-``-3`` at the tile's tree, the trial top, and ``tile-route-5`` at its tree), ``tile-route-5.rst`` and ``tile-route-6.rst`` and ``spare-cells.rst``, ``release-1.2.rst`` (``release-1.2-1`` and ``-2``). ``mutants.rst`` lists the mutants that survive the
+``-3`` at the tile's tree, the trial top, and ``tile-route-5`` at its tree), ``tile-route-5.rst`` and ``tile-route-6.rst`` and ``spare-cells.rst``, ``release-1.2.rst`` (``release-1.2-1`` to ``-3``, ``cts-trial`` and ``tile-branch-trial``). ``mutants.rst`` lists the mutants that survive the
 bench.

@@ -13,7 +13,7 @@ in which a write to any event counter zeroes all five.
 
 The routed top of release 1.2, M2 to M6 over the cells: 16 tiles in a 4x4
 array, the control column west of it and the port and result registers in
-the south strip (`release-1.2-2`). The routed tile is in
+the south strip (`release-1.2-3`). The routed tile is in
 `runs/release-1.2_cbfp_tile_routed.png`, and the spare cells of both levels
 in `runs/release-1.2_cbfp_tile_spares.png` and
 `runs/release-1.2_cbfp_array_spares.png`.
@@ -26,39 +26,43 @@ and places spare cells for a later metal-only ECO. The bench is release
 1.1's, locked. The goals are in the sign-off configurations: at most
 120.8 mW for the array with its 16 tiles, at most 6.94 mW for the tile
 (the tile's budget beside the top's own 9.737 mW), and +5 ps of setup and
-hold slack at both levels. The figures below are from commit aed9f6f and the records after it
-(`runs/release-1.2.rst`).
+hold slack at both levels. The figures below are from the build
+`release-1.2-3` at commits e577f60 (tile) and afea93d (top), and its
+records (`runs/release-1.2.rst`).
 
-Release 1.2 is not signed off. The tile is: its release run gave SIGNOFF
-PASS on 28 checks with `--release` (`release-1.2-2`), at 5.609 mW on the
-workload, 27.9% below release 1.1's tile. The array draws 99.05 mW with
-its 16 tiles, under the 120.8 mW goal, but the top's sign-off failed three
-items, each in `signoff/pending`: setup at tile (3, 3) on the tile's
-timing view (-1.0 ps), port skew (54.5 ps against 50.85 ps) and clock slew
-at TT (83.2 ps against 60 ps on 13 pins). Flat timing through the tile's
-netlist, skew over all flops, static IR over both levels, scan shift, the
-four-state reset simulation, the final targets and the hand-off views with
-release 1.1's outlines, pins and pin order all pass.
+Release 1.2 is not signed off. The tile is: SIGNOFF PASS on 27 checks
+with `--record` and on 28 with `--release` (`release-1.2-3`), at
+5.608 mW on the workload, 27.9% below release 1.1's tile. The array draws
+98.96 mW with its 16 tiles, 26.3% below release 1.1 and under the
+120.8 mW goal. The top's sign-off fails one check, routing: four corner
+spacing items (three on M2, one on M3), each between a net that the top's
+ECO stage routed again and a held shape (`signoff/pending`). Every other
+check of the top passes, with setup +8.7 ps and hold +13.1 ps on the
+tiles' views, port skew 36.6 ps and clock slew 31.8 ps; its `slack`,
+`clocks` and `goals` items read FAIL in that run only because
+`signoff/pending` still listed the misses of `release-1.2-2`, which are
+closed now and gone from the file. The project checks are in the table.
 
 | target | limit or goal | release 1.1 | release 1.2 | run, commit | state |
 |---|---|---|---|---|---|
-| power, array with 16 tiles | 120.8 mW | 134.25 mW | 99.05 mW (26.2% less) | release-1.2-2 at aed9f6f | met |
-| power, tile | 6.94 mW | 7.782 mW | 5.609 mW (27.9% less) | release-1.2-1 at bde4d78, release-1.2-2 | met |
-| power, top's own logic | reported | 9.737 mW | 9.307 mW (clock tree 3.016) | release-1.2-2 at aed9f6f | reported |
-| setup slack, tile, SS | +5 ps | +18.7 ps | +18.0 ps | release-1.2-2 at 5446f29 | met |
-| hold slack, tile, FF | +5 ps | +10.5 ps | +14.4 ps | release-1.2-2 at 5446f29 | met |
-| setup slack, top, SS | +5 ps (limit 0) | +5.0 ps | -1.0 ps on the tile's timing view (issue code into tile (3, 3)); flat through the tile +15.3 ps | release-1.2-2 at aed9f6f | missed |
-| hold slack, top, FF | +5 ps (limit 0) | +5.4 ps | +5.1 ps | release-1.2-2 at aed9f6f | met |
-| port skew, clock slew, top | 50.85 ps, 60 ps | 32.2 ps, 53.2 ps | 54.5 ps (the issue registers); 83.2 ps at TT on 13 clock pins | release-1.2-2 at aed9f6f | missed |
-| flat timing across the tiles | +5 ps | +10.7 / +5.3 ps | setup +15.3 ps at SS, hold +5.4 ps at FF | release-1.2-2, `make flat-timing` | met |
-| skew over all flops of both levels | 100 ps | 86.5 ps at SS | 95.6 ps at SS, 70.8 ps at FF | release-1.2-2, `make array-skew` | met |
-| static IR drop | 0.5% tile, 2% with the top | 0.31%; 1.33% | 0.30%; 1.03% VDD, 0.87% VSS over both levels | release-1.2-2, `make ir-total` | met |
-| tile utilization, spares counted | 57% within 0.5 | 57.3% | 57.3% (0.27 points of spares) | release-1.2-2, `make final-targets` | met |
-| SLVT share | 28% | tile 0.5%, top 2.1% | tile 0.1%, top 1.4% | release-1.2-2, `make final-targets` | met |
-| outlines, pins, pin order | release 1.1's | | equal at both levels; 52 of 52 read-back checks | release-1.2-2, `make handoff` | met |
-| DRC, LVS, routing, equivalence, bench, gate simulation, mutants | pass | pass | tile pass; top DRC, LVS, routing, equivalence, bench, gate simulation pass; mutants 27 of 30 and 17 of 20 | release-1.2-2 | met |
-| scan, four-state reset | every chain shifts; pass | pass | tile 4 chains; top 21 chains, each shifted through; four-state pass | release-1.2-2, `make ci` at 6e2c917 | met |
-| spare cells | both levels | none | tile 12 groups (108 cells), top 41 groups (697 cells) | release-1.2-2 | met |
+| power, array with 16 tiles | 120.8 mW | 134.25 mW | 98.96 mW (26.3% less) | release-1.2-3 at afea93d | met |
+| power, tile | 6.94 mW | 7.782 mW | 5.608 mW (27.9% less) | release-1.2-3 at e577f60, --release at 7a8b468 | met |
+| power, top's own logic | reported | 9.737 mW | 9.230 mW (clock tree 2.982) | release-1.2-3 at afea93d | reported |
+| setup slack, tile, SS | +5 ps | +18.7 ps | +18.0 ps | release-1.2-3 at e577f60 | met |
+| hold slack, tile, FF | +5 ps | +10.5 ps | +14.2 ps | release-1.2-3 at e577f60 | met |
+| setup slack, top, SS | +5 ps (limit 0) | +5.0 ps | +8.7 ps on the tiles' views (`count_issue` into tile (3, 3) `ctl_valid`) | release-1.2-3 at afea93d | met |
+| hold slack, top | +5 ps (limit 0) | +5.4 ps | +13.1 ps (SS; FF +13.3 ps) | release-1.2-3 at afea93d | met |
+| port skew, clock slew, top | 50.85 ps, 60 ps | 32.2 ps, 53.2 ps | 36.6 ps, 31.8 ps at TT | release-1.2-3 at afea93d | met |
+| routing rules, top | none | none | 4 corner spacing items from the ECO's routing | release-1.2-3 at afea93d | missed |
+| flat timing across the tiles | +5 ps | +10.7 / +5.3 ps | setup +5.7 ps at SS (lane count of tile (3, 1) into X1), hold +7.9 ps at FF | release-1.2-3, `make flat-timing` | met |
+| skew over all flops of both levels | 100 ps | 86.5 ps at SS | 92.2 ps at SS, 68.8 ps at FF | release-1.2-3, `make array-skew` | met |
+| static IR drop | 0.5% tile, 2% with the top | 0.31%; 1.33% | 0.30%; 1.03% VDD, 0.87% VSS over both levels | release-1.2-3, `make ir-total` | met |
+| tile utilization, spares counted | 57% within 0.5 | 57.3% | 57.3% (0.27 points of spares) | release-1.2-3, `make final-targets` | met |
+| SLVT share | 28% | tile 0.5%, top 2.1% | tile 0.1%, top 1.4% | release-1.2-3, `make final-targets` | met |
+| outlines, pins, pin order | release 1.1's | | equal at both levels; 52 of 52 read-back checks | release-1.2-3, `make handoff` at afea93d | met |
+| DRC, LVS, equivalence, bench, gate simulation, mutants | pass | pass | both levels pass; mutants tile 30 of 30 and 18 of 20, top 27 of 30 and 17 of 20 | release-1.2-3 | met |
+| scan, four-state reset | every chain shifts; pass | pass | tile 4 chains shifted through; four-state pass; top 21 chains shifted through in release-1.2-2, and in release-1.2-3 still running when this table was written | release-1.2-3 (`make tile-scan-check`, `make four-state`), release-1.2-2 (`make array-scan-shift`) | met at the tile; top to confirm |
+| spare cells | both levels | none | tile 12 groups (108 cells), top 41 groups (697 cells) | release-1.2-3 | met |
 
 What changed, by level:
 
@@ -67,49 +71,36 @@ What changed, by level:
   through rotate-adds and drains, the clock tree is built from BUFx4 and
   BUFx6f under BUFx10 roots without dummy loads, and power recovery runs
   after the tree with a 30 ps floor while port paths keep their sizes
-  (`doc/specification.rst`, Workload power). The final stage swaps the
-  driver of any net near its slew limit to LVT (one inverter in release
-  1.2). Each lever's gain is in `runs/tile-lever-trials.rst`; the breakdown
-  by unit before the change in `runs/power-breakdown.rst`, and after it in
-  `runs/release-1.2.rst`.
+  (`doc/specification.rst`, Workload power). The issue inputs keep their
+  hold buffers off the trunk: register inputs move behind a buffer of
+  their own, so that the far tile's setup at the top does not pay for the
+  near T1 registers' hold (the view's setup at `ctl_code[0]` fell from
+  61 to -20 ps). The final stage swaps the driver of any net near its slew
+  limit to LVT (one inverter). Each lever's gain is in
+  `runs/tile-lever-trials.rst`; the breakdown by unit before the change
+  in `runs/power-breakdown.rst`, and after it in `runs/release-1.2.rst`.
 - Top: release 1.1's tree and sizing, with the sequencer's issue registers
-  clocked 50 ps early, since the new tile takes the issue code at its
-  multiply gate's enable; the ECO stage repairs with more margin and reads
-  the extraction again between rounds. Spare cells at both levels
-  (`runs/spare-cells.rst`).
+  clocked 25 ps early, far registers given copies of their gate by place,
+  and registers far from their leaf moved to a nearer one of the same
+  tree; the ECO stage repairs with 17 ps of setup and 13 ps of hold margin
+  and reads the extraction again between rounds. Spare cells at both
+  levels (`runs/spare-cells.rst`).
 
 Open:
 
-- The top's setup at tile (3, 3): -1.0 ps at sign-off on the issue code
-  into `ctl_code[0]`, whose last wire takes 79 ps into a BUFx12f. Release
-  1.2's tile takes the issue code at its multiply gate's enable and its
-  rotation selects, and its view asks 105 ps of setup at `ctl_code[0]`
-  and 188 ps at `ctl_code[2]`, against release 1.1's 61 and 166 ps.
-  Three attempts moved the top from -55 ps at global routing to -1.0 ps:
-  the issue registers clocked 50 ps early, the ECO's margins raised to 17
-  and 8 ps, and the extraction read again between ECO rounds (a fourth,
-  the second round without threshold swaps, also ended at -1.0 ps). Flat
-  timing through the tile's netlist reads +15.3 ps on the same routes, so
-  the tile's view is about 16 ps pessimistic at that pin. Inside the tile,
-  `ctl_code[0]` passes three hold buffers (about 140 ps at SS) that hold
-  repair added for the new T1 registers on gated branches, against the
-  tile's minimum input delay of 0 ps, far below what the array delivers;
-  a minimum input delay nearer the array's is where the next attempt
-  starts.
-- Port skew: the 50 ps offset puts the 12 issue registers 54.5 ps before
-  the mean; the bound allows about 45 ps.
-- Clock slew at TT: the copy of column 0's result gate for its early
-  registers hangs 12 flops on one BUFx12f leaf (83.2 ps at their clock
-  pins); release 1.1 had no such copy for that column.
-- `signoff run --release` at the top, and one `make signoff` from an empty
-  build folder at one commit: release 1.2 was built in two fresh clones
-  whose build folders were carried over stage by stage
-  (`runs/release-1.2.rst`).
-- `runs/signoff.csv` holds `release-1.2-2`'s figures for both levels; the
-  top's come from the run that failed the items above.
-
-Release 1.1 builds at commit ad212a3 and release 1.0 at b0e39d1, each
-with `make signoff` in a clean checkout of its commit.
+- The top's routing check: four corner spacing items on M2 and M3 from the
+  ECO stage's routing of 255 nets around its 47 hold buffers. The stage's
+  router holds every other net's wiring as obstructions and does not check
+  convex corners against them (`runs/array-eco-5.rst`); `release-1.2-2`'s
+  ECO, with 15 hold buffers, left none. The next step is to route the
+  flagged nets again with their held neighbours free.
+- `signoff run --release` at the top, once it signs off.
+- One `make signoff` from an empty build folder at one commit:
+  `release-1.2-3` started from an empty folder at e577f60 and ran again at
+  566c02c and afea93d, which changed only the top's ECO stage; every stage
+  up to the routed top was taken over as up to date by content.
+- `runs/signoff.csv` holds `release-1.2-3`'s figures for both levels; the
+  top's come from the run that failed routing.
 
 ## Release 1.1: the counter clear ECO
 
@@ -251,11 +242,10 @@ and `signoff run --only lock,design,bench,coverage,mutants` on
 `signoff/cbfp_array.toml` (the extra bench's directed runs included)
 while the tile is placed beside them, then holds the placed tile to the
 floorplan and scan targets and runs `signoff run --early` at both levels.
-Each step's log is in `build/ci_steps/`. From a fresh clone at 6e2c917
-with an empty HOME it passed 6 of 6 steps in 15.1 minutes, beside the
-top's detailed route at eight threads and the tile's release sign-off at
-six (the function checks 9.7 minutes, with the tile's placement beside
-them). Other targets:
+Each step's log is in `build/ci_steps/`. From a fresh clone at e577f60
+with an empty HOME and an empty build folder it passed 6 of 6 steps in
+13.1 minutes (785 s), beside the tile's synthesis and clock tree at eight
+threads. Other targets:
 
 | target | what it does |
 |---|---|
