@@ -307,13 +307,14 @@ Project checks
 --------------
 
 From ``release-1.2-3``'s last ``make signoff`` at afea93d (its fourth
-phase, after the top's sign-off), and ``make handoff HANDOFF_BUILD=`` on
-the same databases:
+phase, after the top's sign-off; 11 of its 12 steps passed, the top's
+sign-off failed), and ``make handoff HANDOFF_BUILD=`` on the same
+databases:
 
 =================================  ==================================================  =========================
 Check                              Result                                              Run
 =================================  ==================================================  =========================
-scan shift through every chain     top: still running when this was written            ``make array-scan-shift``
+scan shift through every chain     top: PASS, 21 chains, each shifted through          ``make array-scan-shift``
                                    tile: PASS, 4 chains of 572 and 573 flops            ``make tile-scan-check``
 four-state reset simulation        PASS, both release orders                           ``make four-state``
 flat timing                        setup +5.7 ps at SS (tile (3, 1) ``lane_count``      ``make flat-timing``

@@ -41,7 +41,9 @@ check of the top passes, with setup +8.7 ps and hold +13.1 ps on the
 tiles' views, port skew 36.6 ps and clock slew 31.8 ps; its `slack`,
 `clocks` and `goals` items read FAIL in that run only because
 `signoff/pending` still listed the misses of `release-1.2-2`, which are
-closed now and gone from the file. The project checks are in the table.
+closed now and gone from the file. The project checks all pass (the
+table); `make signoff` ended with 11 of its 12 steps passed, the top's
+sign-off failing.
 
 | target | limit or goal | release 1.1 | release 1.2 | run, commit | state |
 |---|---|---|---|---|---|
@@ -61,7 +63,7 @@ closed now and gone from the file. The project checks are in the table.
 | SLVT share | 28% | tile 0.5%, top 2.1% | tile 0.1%, top 1.4% | release-1.2-3, `make final-targets` | met |
 | outlines, pins, pin order | release 1.1's | | equal at both levels; 52 of 52 read-back checks | release-1.2-3, `make handoff` at afea93d | met |
 | DRC, LVS, equivalence, bench, gate simulation, mutants | pass | pass | both levels pass; mutants tile 30 of 30 and 18 of 20, top 27 of 30 and 17 of 20 | release-1.2-3 | met |
-| scan, four-state reset | every chain shifts; pass | pass | tile 4 chains shifted through; four-state pass; top 21 chains shifted through in release-1.2-2, and in release-1.2-3 still running when this table was written | release-1.2-3 (`make tile-scan-check`, `make four-state`), release-1.2-2 (`make array-scan-shift`) | met at the tile; top to confirm |
+| scan, four-state reset | every chain shifts; pass | pass | tile 4 chains; top 21 chains, each shifted through; four-state pass | release-1.2-3 (`make array-scan-shift`, `make tile-scan-check`, `make four-state`) | met |
 | spare cells | both levels | none | tile 12 groups (108 cells), top 41 groups (697 cells) | release-1.2-3 | met |
 
 What changed, by level:
