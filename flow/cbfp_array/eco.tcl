@@ -472,6 +472,101 @@ if {[dict size $changed_cells] == 0} {
 route_nets [concat $touched $covering]
 set markers [detailed_route_num_drvs]
 
+# Convex corners against held wiring
+#
+# The router keeps its new wiring at the layer's spacing from the held
+# obstructions but does not check convex corners against them (see
+# route_nets). In release-1.2-3 sign-off's routing check found four such
+# items, each between a net that this stage routed and a held one, all at a
+# via's M2 or M3 end one track away. The router's checker sees them once the
+# held nets have their wiring back, in a session of its own (flow/cbfp_array/
+# eco_markers.tcl) on the database as routed. Each marker between two nets,
+# one of which this stage routed, has both nets routed again, with every
+# other net held; the check then runs again. Markers that name one net
+# alone, or two held ones, are left to sign-off: on release-1.2-3's ECO
+# database the checker, run on the whole die, gave 184 markers, of which
+# only the four above named a net that the stage had routed and another net.
+proc marker_pairs {round routed} {
+  set database $::env(RESULTS_DIR)/eco_markers_$round.odb
+  set report $::env(REPORTS_DIR)/eco_markers_$round.rpt
+  file delete $report
+  write_db $database
+  set ::env(ECO_MARKERS_DB) $database
+  set ::env(ECO_MARKERS_REPORT) $report
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit $::env(PROJECT_DIR)/flow/cbfp_array/eco_markers.tcl \
+                >& $::env(LOG_DIR)/6_eco_markers_$round.log} result]} {
+    error "ECO: the router's checker failed, see $::env(LOG_DIR)/6_eco_markers_$round.log: $result"
+  }
+  file delete $database
+  if {![file exists $report]} {
+    error "ECO: the router's checker wrote no report $report"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set pairs {}
+  set count 0
+  foreach line [split $text \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+      set type [string trim [string range $line 15 end]]
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      set nets [lsort -unique [regexp -all -inline {net:\S+} $line]]
+      set names [lmap source $nets { string range $source 4 end }]
+      set routed_here 0
+      foreach name $names {
+        if {[dict exists $routed $name]} {
+          set routed_here 1
+        }
+      }
+      if {[llength $names] >= 2 && $routed_here} {
+        puts "ECO: $type between [join $names { and }]"
+        foreach name $names {
+          dict set pairs $name 1
+        }
+      }
+    }
+  }
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "ECO: no marker read from the router's report $report"
+  }
+  puts "ECO: check $round: $count markers, [dict size $pairs] nets at markers between a routed net and another"
+  return [dict keys $pairs]
+}
+
+set routed {}
+foreach name [concat $touched $covering] {
+  dict set routed $name 1
+}
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  set again [marker_pairs $round $routed]
+  if {[llength $again] == 0} {
+    break
+  }
+  foreach name $again {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: the router's report names $name, which is no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set routed $name 1
+  }
+  set stream [open $::env(REPORTS_DIR)/eco_nets.rpt a]
+  puts $stream [join $again \n]
+  close $stream
+  route_nets $again
+  set markers [detailed_route_num_drvs]
+}
+if {$round > $rounds} {
+  set again [marker_pairs $round $routed]
+  if {[llength $again] > 0} {
+    puts "ECO: after $rounds rounds, markers remain at [join $again {, }]; sign-off's routing check judges them"
+  }
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
