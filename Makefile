@@ -275,7 +275,7 @@ array_final = build/cbfp_array/results/asap7/cbfp_array/eco
 
 array-eco: array-final
 	$(stage) $(array_final)/6_1_fill.odb $(array_results)/6_final.odb $(array_results)/6_final.sdc \
-	  $(array_results)/6_final.spef $(array_backend_settings) flow/cbfp_array/eco.tcl flow/cbfp_array/eco_markers.tcl $(array_views) -- \
+	  $(array_results)/6_final.spef $(array_backend_settings) flow/cbfp_array/eco.tcl flow/cbfp_array/eco_route.tcl flow/cbfp_array/eco_corners.tcl $(array_views) -- \
 	  $(call array_step,eco,6_eco) ECO_RESULTS=$(abspath $(array_final))
 
 array-gds: array-eco

@@ -58,128 +58,7 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-proc restore_guides {net guides} {
-  foreach entry $guides {
-    lassign $entry layer via_layer box congested jumper connected
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $connected
-  }
-}
-
-# Detailed routing of the named nets alone
-#
-# The detailed router's first two passes cover the whole die, whatever it
-# has to route (45 minutes each here), and it flags markers on routed nets
-# that it may not change, which then never clear. Every other routed net is
-# therefore held: its wiring is taken off and stands meanwhile as routing
-# obstructions of the same shapes, the net is marked special so that the
-# router leaves it alone, and it gets its own wiring and guides back
-# afterwards. The router rejects guides on a special net (DRT-0218), so
-# they are set aside meanwhile.
-#
-# Held wiring was first kept as the special net's own wiring. The router
-# keeps new wiring at the layer's spacing from that, but it did not check
-# the convex corners on M2 and M3 (20 nm apart) against it: from
-# array-route-5's routed database, ECO trials left six and one such items,
-# each between a routed and a held net, while the router counted none.
-# Against obstructions of the same shapes, rerouting trial 1's 157 nets
-# left two of the six, both on M2; the other ways tried are in
-# runs/array-eco-5.rst.
-proc route_nets {names} {
-  set block [ord::get_db_block]
-  set routed {}
-  foreach name $names {
-    dict set routed $name 1
-  }
-
-  set held {}
-  set obstructions {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set paths [odb::dbWirePathItr]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $routed [$net getName]]} {
-      continue
-    }
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          # A via's metal above and below, at its place
-          set point [$path_shape cget -point]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          foreach box [$via getBoxes] {
-            set layer [$box getTechLayer]
-            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-              lappend obstructions [odb::dbObstruction_create $block $layer \
-                [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
-                [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
-            }
-          }
-        } else {
-          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-      }
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    $wire detach
-    $net setSpecial
-    dict set held [$net getName] [list $wire $guides]
-  }
-  puts "ECO: routing [dict size $routed] nets, [dict size $held] routed nets held as [llength $obstructions] obstructions"
-
-  # The router writes pin access back to the database when it ends, and
-  # crashed there (dbITerm::setAccessPoint) on the access points that the
-  # routed database already holds, so they are cleared first.
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      set patterns 0
-      foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-          set patterns [expr {max($patterns, [llength [$mpin getPinAccess]])}]
-        }
-      }
-      for {set pattern 0} {$pattern < $patterns} {incr pattern} {
-        $master clearPinAccess $pattern
-      }
-    }
-  }
-
-  # A marker against a held wire never clears, since the router may not
-  # move it. Ten passes settle the rest.
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 10 -verbose 1} result]
-
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  dict for {name entry} $held {
-    lassign $entry wire guides
-    set net [$block findNet $name]
-    $net clearSpecial
-    $wire attach $net
-    restore_guides $net $guides
-  }
-  if {$failed} {
-    error $result
-  }
-}
+source $::env(PROJECT_DIR)/flow/cbfp_array/eco_route.tcl
 
 # Layout before the repair
 set cells {}
@@ -472,101 +351,6 @@ if {[dict size $changed_cells] == 0} {
 route_nets [concat $touched $covering]
 set markers [detailed_route_num_drvs]
 
-# Convex corners against held wiring
-#
-# The router keeps its new wiring at the layer's spacing from the held
-# obstructions but does not check convex corners against them (see
-# route_nets). In release-1.2-3 sign-off's routing check found four such
-# items, each between a net that this stage routed and a held one, all at a
-# via's M2 or M3 end one track away. The router's checker sees them once the
-# held nets have their wiring back, in a session of its own (flow/cbfp_array/
-# eco_markers.tcl) on the database as routed. Each marker between two nets,
-# one of which this stage routed, has both nets routed again, with every
-# other net held; the check then runs again. Markers that name one net
-# alone, or two held ones, are left to sign-off: on release-1.2-3's ECO
-# database the checker, run on the whole die, gave 184 markers, of which
-# only the four above named a net that the stage had routed and another net.
-proc marker_pairs {round routed} {
-  set database $::env(RESULTS_DIR)/eco_markers_$round.odb
-  set report $::env(REPORTS_DIR)/eco_markers_$round.rpt
-  file delete $report
-  write_db $database
-  set ::env(ECO_MARKERS_DB) $database
-  set ::env(ECO_MARKERS_REPORT) $report
-  if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit $::env(PROJECT_DIR)/flow/cbfp_array/eco_markers.tcl \
-                >& $::env(LOG_DIR)/6_eco_markers_$round.log} result]} {
-    error "ECO: the router's checker failed, see $::env(LOG_DIR)/6_eco_markers_$round.log: $result"
-  }
-  file delete $database
-  if {![file exists $report]} {
-    error "ECO: the router's checker wrote no report $report"
-  }
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set pairs {}
-  set count 0
-  foreach line [split $text \n] {
-    if {[string match "violation type:*" $line]} {
-      incr count
-      set type [string trim [string range $line 15 end]]
-    } elseif {[regexp {^\s*srcs:} $line]} {
-      set nets [lsort -unique [regexp -all -inline {net:\S+} $line]]
-      set names [lmap source $nets { string range $source 4 end }]
-      set routed_here 0
-      foreach name $names {
-        if {[dict exists $routed $name]} {
-          set routed_here 1
-        }
-      }
-      if {[llength $names] >= 2 && $routed_here} {
-        puts "ECO: $type between [join $names { and }]"
-        foreach name $names {
-          dict set pairs $name 1
-        }
-      }
-    }
-  }
-  if {$count == 0 && [string trim $text] ne ""} {
-    error "ECO: no marker read from the router's report $report"
-  }
-  puts "ECO: check $round: $count markers, [dict size $pairs] nets at markers between a routed net and another"
-  return [dict keys $pairs]
-}
-
-set routed {}
-foreach name [concat $touched $covering] {
-  dict set routed $name 1
-}
-set rounds 3
-for {set round 1} {$round <= $rounds} {incr round} {
-  set again [marker_pairs $round $routed]
-  if {[llength $again] == 0} {
-    break
-  }
-  foreach name $again {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "ECO: the router's report names $name, which is no net"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set routed $name 1
-  }
-  set stream [open $::env(REPORTS_DIR)/eco_nets.rpt a]
-  puts $stream [join $again \n]
-  close $stream
-  route_nets $again
-  set markers [detailed_route_num_drvs]
-}
-if {$round > $rounds} {
-  set again [marker_pairs $round $routed]
-  if {[llength $again] > 0} {
-    puts "ECO: after $rounds rounds, markers remain at [join $again {, }]; sign-off's routing check judges them"
-  }
-}
-
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
@@ -605,3 +389,42 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_check_types -max_slew -max_capacitance -violators
+
+# Convex corners against held wiring
+#
+# The router keeps its new wiring at the layer's spacing from the held
+# obstructions but does not check convex corners against them (see
+# route_nets). In release-1.2-3 sign-off's routing check found four such
+# items, each between a net that this stage routed and a held one, all at a
+# via's M2 or M3 end one track away. The router's checker sees them once the
+# held nets have their wiring back. Each round (flow/cbfp_array/
+# eco_corners.tcl, a session of its own) checks the written database and
+# routes again both nets of each marker between a net that this stage
+# routed and another. Markers that name one net alone, or two held ones, are
+# left to sign-off: on release-1.2-3's ECO database the checker, run over
+# the whole die, gave 184 markers, of which only those four named a routed
+# net and another net, and sign-off's routing check found only those four.
+# A last round only checks, and its log names any nets still at a marker.
+# The extraction above is from before these rounds; the final report
+# extracts the database as written.
+set rounds 3
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+  set ::env(ECO_ROUND) $round
+  set ::env(ECO_REROUTE) [expr {$round <= $rounds}]
+  set log $::env(LOG_DIR)/6_eco_corners_$round.log
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit $::env(PROJECT_DIR)/flow/cbfp_array/eco_corners.tcl >& $log} result]} {
+    error "ECO: corner round $round failed, see $log: $result"
+  }
+  set stream [open $::env(REPORTS_DIR)/eco_corners_$round.nets]
+  set again [string trim [read $stream]]
+  close $stream
+  if {$again eq ""} {
+    puts "ECO: corner round $round: no marker between a routed net and another"
+    break
+  }
+  if {$round > $rounds} {
+    puts "ECO: after $rounds corner rounds, nets still at markers: [join [split $again \n] {, }]"
+  } else {
+    puts "ECO: corner round $round routed again: [join [split $again \n] {, }]"
+  }
+}
