@@ -408,13 +408,16 @@ report_check_types -max_slew -max_capacitance -violators
 # The extraction above is from before these rounds; the final report
 # extracts the database as written.
 set rounds 3
-for {set round 1} {$round <= $rounds + 1} {incr round} {
+proc corner_step {round step} {
   set ::env(ECO_ROUND) $round
-  set ::env(ECO_REROUTE) [expr {$round <= $rounds}]
-  set log $::env(LOG_DIR)/6_eco_corners_$round.log
+  set ::env(ECO_CORNER_STEP) $step
+  set log $::env(LOG_DIR)/6_eco_corners_${round}_$step.log
   if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit $::env(PROJECT_DIR)/flow/cbfp_array/eco_corners.tcl >& $log} result]} {
-    error "ECO: corner round $round failed, see $log: $result"
+    error "ECO: corner $step, round $round, failed, see $log: $result"
   }
+}
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+  corner_step $round check
   set stream [open $::env(REPORTS_DIR)/eco_corners_$round.nets]
   set again [string trim [read $stream]]
   close $stream
@@ -425,6 +428,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   if {$round > $rounds} {
     puts "ECO: after $rounds corner rounds, nets still at markers: [join [split $again \n] {, }]"
   } else {
-    puts "ECO: corner round $round routed again: [join [split $again \n] {, }]"
+    puts "ECO: corner round $round routes again: [join [split $again \n] {, }]"
+    corner_step $round route
   }
 }

@@ -1,17 +1,20 @@
-# One round of the top ECO's corner repair, in a session of its own
+# One step of the top ECO's corner repair, in a session of its own
 #
 # flow/cbfp_array/eco.tcl starts this script on its written database,
-# ECO_RESULTS/6_1_fill.odb, once for each round (ECO_ROUND). The router's
-# checker runs over the whole die; each marker that names two nets, one of
-# which the ECO routed (REPORTS_DIR/eco_nets.rpt), has both nets routed
-# again with every other net held, and the database is written again. The
-# nets go to REPORTS_DIR/eco_corners_ROUND.nets, empty when there were none.
-# With ECO_REROUTE at 0 the round only checks.
+# ECO_RESULTS/6_1_fill.odb, in rounds (ECO_ROUND), each a check and then,
+# where it found any, a routing step (ECO_CORNER_STEP). The check runs the
+# router's checker over the whole die, and writes to
+# REPORTS_DIR/eco_corners_ROUND.nets both nets of each marker that names two
+# nets, one of which the ECO routed (REPORTS_DIR/eco_nets.rpt). The routing
+# step routes those nets again with every other net held, and writes the
+# database again.
 #
-# The checker runs before any routing in the session: in the routing
-# session itself it read no marker at all, and a second detailed_route
-# there stopped on the held nets' guides (DRT-0218), since the router keeps
-# the design as it first saw it, with the held nets as bare obstructions.
+# The router keeps the design as it first saw it in a session, so the check
+# and the routing each get a session of their own: in the ECO's routing
+# session the checker read no marker at all and a second detailed_route
+# stopped on the held nets' guides (DRT-0218), and after a check in the
+# same session the router took every net as its own to route (22 GB,
+# against 3 GB for eight nets alone).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(ECO_RESULTS)/6_1_fill.odb
@@ -30,6 +33,42 @@ foreach name [split [read $stream] \n] {
 close $stream
 if {[dict size $routed] == 0} {
   error "ECO: $::env(REPORTS_DIR)/eco_nets.rpt names no net"
+}
+
+set nets_file $::env(REPORTS_DIR)/eco_corners_$round.nets
+
+if {$::env(ECO_CORNER_STEP) eq "route"} {
+  set stream [open $nets_file]
+  set again [split [string trim [read $stream]] \n]
+  close $stream
+  if {[llength $again] == 0} {
+    error "ECO: $nets_file names no net to route"
+  }
+  remove_fillers
+  foreach name $again {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: $nets_file names $name, which is no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_nets $again
+  set markers [detailed_route_num_drvs]
+  if {$markers > 0} {
+    error "ECO: $markers routing markers remain, see $::env(REPORTS_DIR)/eco_drc.rpt"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  set stream [open $::env(REPORTS_DIR)/eco_nets.rpt a]
+  puts $stream [join $again \n]
+  close $stream
+  orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
+  return
+}
+if {$::env(ECO_CORNER_STEP) ne "check"} {
+  error "ECO: ECO_CORNER_STEP is $::env(ECO_CORNER_STEP), not check or route"
 }
 
 set report $::env(REPORTS_DIR)/eco_corners_$round.rpt
@@ -72,31 +111,6 @@ if {$count != [$category getMarkerCount]} {
 }
 set again [dict keys $again]
 puts "ECO: round $round: $count markers, [llength $again] nets at markers between a routed net and another"
-set stream [open $::env(REPORTS_DIR)/eco_corners_$round.nets w]
+set stream [open $nets_file w]
 puts -nonewline $stream [join $again \n]
 close $stream
-if {[llength $again] == 0 || !$::env(ECO_REROUTE)} {
-  return
-}
-
-remove_fillers
-foreach name $again {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "ECO: the router's report names $name, which is no net"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-route_nets $again
-set markers [detailed_route_num_drvs]
-if {$markers > 0} {
-  error "ECO: $markers routing markers remain, see $::env(REPORTS_DIR)/eco_drc.rpt"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-set stream [open $::env(REPORTS_DIR)/eco_nets.rpt a]
-puts $stream [join $again \n]
-close $stream
-orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
