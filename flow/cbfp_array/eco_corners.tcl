@@ -65,52 +65,50 @@ if {$::env(ECO_CORNER_STEP) eq "route"} {
   puts $stream [join $again \n]
   close $stream
   orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
-  return
-}
-if {$::env(ECO_CORNER_STEP) ne "check"} {
-  error "ECO: ECO_CORNER_STEP is $::env(ECO_CORNER_STEP), not check or route"
-}
+} elseif {$::env(ECO_CORNER_STEP) eq "check"} {
+  set report $::env(REPORTS_DIR)/eco_corners_$round.rpt
+  file delete $report
+  drt::check_drc -output_file $report -marker_name eco_corners
+  set category [$block findMarkerCategory eco_corners]
+  if {$category eq "NULL" || ![file exists $report]} {
+    error "ECO: the router's checker left no markers or report"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
 
-set report $::env(REPORTS_DIR)/eco_corners_$round.rpt
-file delete $report
-drt::check_drc -output_file $report -marker_name eco_corners
-set category [$block findMarkerCategory eco_corners]
-if {$category eq "NULL" || ![file exists $report]} {
-  error "ECO: the router's checker left no markers or report"
-}
-set stream [open $report]
-set text [read $stream]
-close $stream
-
-# The report gives each marker as 'violation type: TYPE', then 'srcs:' with
-# its sources (net:NAME, by the database's own names) and its box.
-set again {}
-set count 0
-foreach line [split $text \n] {
-  if {[string match "violation type:*" $line]} {
-    incr count
-    set type [string trim [string range $line 15 end]]
-  } elseif {[regexp {^\s*srcs:} $line]} {
-    set names [lsort -unique [lmap source [regexp -all -inline {net:\S+} $line] { string range $source 4 end }]]
-    set routed_here 0
-    foreach name $names {
-      if {[dict exists $routed $name]} {
-        set routed_here 1
-      }
-    }
-    if {[llength $names] >= 2 && $routed_here} {
-      puts "ECO: $type between [join $names { and }]"
+  # The report gives each marker as 'violation type: TYPE', then 'srcs:' with
+  # its sources (net:NAME, by the database's own names) and its box.
+  set again {}
+  set count 0
+  foreach line [split $text \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+      set type [string trim [string range $line 15 end]]
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      set names [lsort -unique [lmap source [regexp -all -inline {net:\S+} $line] { string range $source 4 end }]]
+      set routed_here 0
       foreach name $names {
-        dict set again $name 1
+        if {[dict exists $routed $name]} {
+          set routed_here 1
+        }
+      }
+      if {[llength $names] >= 2 && $routed_here} {
+        puts "ECO: $type between [join $names { and }]"
+        foreach name $names {
+          dict set again $name 1
+        }
       }
     }
   }
+  if {$count != [$category getMarkerCount]} {
+    error "ECO: $count markers read from $report, where the checker counted [$category getMarkerCount]"
+  }
+  set again [dict keys $again]
+  puts "ECO: round $round: $count markers, [llength $again] nets at markers between a routed net and another"
+  set stream [open $nets_file w]
+  puts -nonewline $stream [join $again \n]
+  close $stream
+} else {
+  error "ECO: ECO_CORNER_STEP is $::env(ECO_CORNER_STEP), not check or route"
 }
-if {$count != [$category getMarkerCount]} {
-  error "ECO: $count markers read from $report, where the checker counted [$category getMarkerCount]"
-}
-set again [dict keys $again]
-puts "ECO: round $round: $count markers, [llength $again] nets at markers between a routed net and another"
-set stream [open $nets_file w]
-puts -nonewline $stream [join $again \n]
-close $stream
