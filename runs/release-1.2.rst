@@ -303,6 +303,41 @@ the worst clock pin at TT on the placement estimate fell from 88.0 ps to
 24.8 ps, and the issue registers stood 36 ps before the tiles' mean at
 40 ps early.
 
+Corner spacing after the ECO
+----------------------------
+
+``corner-trial`` took ``release-1.2-3``'s ECO database (afea93d,
+``6_1_fill.odb``) in a scratch folder, at eight threads. The router's
+checker (``drt::check_drc``) over the whole die, in a session of its own,
+gave 184 markers. Four of them named a net that the ECO stage had routed
+and another net, and they were the four items of sign-off's routing check;
+the other 180 name one net, or two nets that the stage left alone, and
+sign-off's routing check reported none of them. Routing the eight nets of
+the four markers again, with every other net held as in the stage, took
+80 s; the checker then gave 180 markers, none between a routed net and
+another, and ``signoff run --only routing`` on that database passed (6 of
+6 items, 279 s)::
+
+    ECO: Corner Spacing between exponent/_1519_ and net5779
+    ECO: Corner Spacing between exponent/_1422_ and net10875
+    ECO: Corner Spacing between exponent/_1019_ and exponent/net5728
+    ECO: Corner Spacing between clknet_leaf_0_sequencer\/g_column\[3\].column_clock and net7285
+    ECO: round 1: 184 markers, 8 nets at markers between a routed net and another
+    ECO: routing 8 nets, 20643 routed nets held as 345717 obstructions
+    ECO: round 2: 180 markers, 0 nets at markers between a routed net and another
+    PASS  routing      6 of 6 items passed, 279 s
+
+Three ways of running this inside the ECO's own session failed on the way
+(ed63872 to 45b46e5): the checker in the session that had routed read no
+marker at all; a second ``detailed_route`` there stopped on the held nets'
+guides (DRT-0218); and after a check in a session the router took every
+net as its own to route (22 GB after six minutes, stopped), where the
+eight nets alone took 3 GB. The router keeps the design as it first saw it
+in a session. The ECO stage (``flow/cbfp_array/eco.tcl``) therefore ends
+with rounds on its written database, each a check and, where the check
+names nets, a routing step, each in a session of its own
+(``flow/cbfp_array/eco_corners.tcl``), up to three rounds and a last check.
+
 Project checks
 --------------
 
