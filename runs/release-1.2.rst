@@ -56,9 +56,19 @@ commit leaves as it was is taken over, not built again.
     same build folder: every stage up to the routed top was up to date by
     content, and the ECO stage and everything after it ran again.
 
-A single uninterrupted ``make signoff`` from an empty build folder at one
-commit has not been run for release 1.2: ``release-1.2-3`` came nearest,
-but the top's ECO stage changed twice while it ran.
+``release-1.2-4``
+    A clone of 45b46e5 with an empty build folder, ``make signoff
+    SIGNOFF_FLAGS=--record`` run once from start to end (eight threads; the
+    sign-offs at six and eight). 45b46e5 differs from afea93d only in the
+    top's ECO stage, which ends with corner rounds (``Corner spacing after
+    the ECO`` below), and in ``signoff/pending``. The tile took 74 minutes
+    from RTL to GDS (``make ci`` ran beside it), the top 121 minutes from
+    RTL to GDS beside the tile's sign-off. The ECO stage found the same 16
+    slew pins and routed the same 255 nets as in ``release-1.2-3``; its
+    first corner round routed the same eight nets again, and its second
+    found no marker between a routed net and another. ``signoff run
+    --release`` then ran at both levels in the same build folder, each
+    with its own ``--out``.
 
 Sign-off
 --------
@@ -369,20 +379,42 @@ flat path reads less there was not analysed. The issue code's top-to-tile
 paths read +49.0 ps or more flat. ``make ci`` passed at
 e577f60 from a fresh clone with an empty HOME (6 of 6 steps, 785 s).
 
+``release-1.2-4`` results
+-------------------------
+
+At 45b46e5, from an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record`` ran 12 steps and passed all 12 (tile-final
+4420 s, tile-signoff 1340 s, array-gds 7288 s, array-signoff 3272 s,
+tile-scan-check, four-state, flat-timing 582 s, ir-total, array-skew,
+final-targets, ci-flow, array-scan-shift 1597 s)::
+
+    SIGNOFF PASS cbfp_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  routing      6 of 6 items passed, 696 s
+    PASS  drc          3 of 3 items passed, 3262 s
+    SIGNOFF PASS cbfp_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Then, in the same folder, each with its own ``--out``::
+
+    SIGNOFF PASS cbfp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cbfp_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures: tile 5.6082 mW, setup +18.0 ps, hold +14.2 ps; array 98.961 mW,
+setup +8.73 ps, hold +13.05 ps, wire length 193,882 um. Flat timing setup
++5.7 ps at SS (tile (3, 1) ``lane_count[0]`` into ``exponent/x1_row[6]``),
+hold +7.9 ps at FF; skew 92.2 ps SS, 68.8 ps FF; IR 1.030% VDD, 0.874%
+VSS; tile 57.3%, SLVT 0.1%; scan 4 tile chains and 21 top chains shifted
+through; four-state pass. ``make ci`` at 45b46e5, empty HOME: 6 of 6,
+832 s. ``runs/signoff.csv`` holds both rows from this run.
+
+The flat setup path ends in ``hold10991`` (HB4xp67, 134 ps at SS), which
+the top's ECO hold repair added (it is not in the database before the
+ECO); the tile's launching clock arrives 34.5 ps after X1's at SS there.
+
 Open
 ----
 
-- The top is not signed off: four corner spacing items from the ECO
-  stage's routing (``signoff/pending``). Every other check of the top
-  passes. The next attempt routes the flagged nets again with their held
-  neighbours free, or moves the cells beside them.
-- ``signoff run --release`` at the top, once it signs off.
-- One ``make signoff`` from an empty build folder at one commit:
-  ``release-1.2-3`` ran ``make signoff`` three times in one build folder,
-  at e577f60 (from empty), 566c02c and afea93d; the last two changed only
-  the top's ECO stage, and every stage before it was up to date by content.
-- Flat setup at +5.7 ps leaves 0.7 ps over its +5 ps target, on a tile
-  output (``lane_count``) into the top.
-- ``runs/signoff.csv`` holds both levels' figures from ``release-1.2-3``;
-  the top's come from the run that failed routing. Release 1.1's
-  ``cbfp_array-counter_clear`` rows left it with their configuration.
+- Nothing in ``signoff/pending``.
+- ``make handoff`` was not run again in ``release-1.2-4``; its 52 of 52
+  read-back checks are from ``release-1.2-3``, whose databases equal this
+  run's up to the top's corner rounds.
+- Flat setup +5.7 ps leaves 0.7 ps over its target (above).

@@ -13,7 +13,7 @@ cbfp_array,power_mw,98.9614
 cbfp_array,setup_slack_ns,0.008732
 cbfp_array,synth_cells,7246
 cbfp_array,timed_endpoints,13388
-cbfp_array,wire_length_um,193883
+cbfp_array,wire_length_um,193882
 cbfp_tile,bench_drain_latency_cycles,7
 cbfp_tile,bench_ops_per_cycle,1
 cbfp_tile,cell_area_um2,2594.64

@@ -24,26 +24,23 @@ Release 1.2 rebuilds both levels from RTL with release 1.1's function
 (register revision 0x02) to draw at least 10% less on the bench's workload,
 and places spare cells for a later metal-only ECO. The bench is release
 1.1's, locked. The goals are in the sign-off configurations: at most
-120.8 mW for the array with its 16 tiles, at most 6.94 mW for the tile
-(the tile's budget beside the top's own 9.737 mW), and +5 ps of setup and
-hold slack at both levels. The figures below are from the build
-`release-1.2-3` at commits e577f60 (tile) and afea93d (top), and its
-records (`runs/release-1.2.rst`).
+120.8 mW for the array with its 16 tiles, at most 6.94 mW for the tile,
+and +5 ps of setup and hold slack at both levels.
 
-Release 1.2 is not signed off. The tile is: SIGNOFF PASS on 27 checks
-with `--record` and on 28 with `--release` (`release-1.2-3`), at
-5.608 mW on the workload, 27.9% below release 1.1's tile. The array draws
-98.96 mW with its 16 tiles, 26.3% below release 1.1 and under the
-120.8 mW goal. The top's sign-off fails one check, routing: four corner
-spacing items (three on M2, one on M3), each between a net that the top's
-ECO stage routed again and a held shape (`signoff/pending`). Every other
-check of the top passes, with setup +8.7 ps and hold +13.1 ps on the
-tiles' views, port skew 36.6 ps and clock slew 31.8 ps; its `slack`,
-`clocks` and `goals` items read FAIL in that run only because
-`signoff/pending` still listed the misses of `release-1.2-2`, which are
-closed now and gone from the file. The project checks all pass (the
-table); `make signoff` ended with 11 of its 12 steps passed, the top's
-sign-off failing.
+Release 1.2 is signed off at commit 45b46e5 (build `release-1.2-4`): one
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty
+build folder ran all 12 steps and passed them all, with SIGNOFF PASS at
+`cbfp_tile` (27 checks) and `cbfp_array` (29 checks); `signoff run
+--release` then passed at both levels in the same build folder
+(`cbfp_tile` 28 checks, `cbfp_array` 30 checks). `make ci` passed at
+45b46e5 from a fresh clone with an empty HOME (6 of 6 steps, 832 s).
+The figures in the table come from `release-1.2-3` (e577f60, afea93d), and
+`release-1.2-4` repeated them (tile 5.6082 mW, setup +18.0 ps, hold
++14.2 ps; array 98.961 mW, setup +8.7 ps, hold +13.1 ps; flat timing
++5.7 / +7.9 ps; skew 92.2 ps; IR 1.030%); the one difference is the top's
+routing, where the ECO stage now routes again both nets of each router
+marker between its nets and held wiring (`runs/release-1.2.rst`, Corner
+spacing after the ECO). Nothing is pending in `signoff/pending`.
 
 | target | limit or goal | release 1.1 | release 1.2 | run, commit | state |
 |---|---|---|---|---|---|
@@ -55,7 +52,7 @@ sign-off failing.
 | setup slack, top, SS | +5 ps (limit 0) | +5.0 ps | +8.7 ps on the tiles' views (`count_issue` into tile (3, 3) `ctl_valid`) | release-1.2-3 at afea93d | met |
 | hold slack, top | +5 ps (limit 0) | +5.4 ps | +13.1 ps (SS; FF +13.3 ps) | release-1.2-3 at afea93d | met |
 | port skew, clock slew, top | 50.85 ps, 60 ps | 32.2 ps, 53.2 ps | 36.6 ps, 31.8 ps at TT | release-1.2-3 at afea93d | met |
-| routing rules, top | none | none | 4 corner spacing items from the ECO's routing | release-1.2-3 at afea93d | missed |
+| routing rules, top | none | none | pass (6 of 6 items) | release-1.2-4 at 45b46e5 | met |
 | flat timing across the tiles | +5 ps | +10.7 / +5.3 ps | setup +5.7 ps at SS (lane count of tile (3, 1) into X1), hold +7.9 ps at FF | release-1.2-3, `make flat-timing` | met |
 | skew over all flops of both levels | 100 ps | 86.5 ps at SS | 92.2 ps at SS, 68.8 ps at FF | release-1.2-3, `make array-skew` | met |
 | static IR drop | 0.5% tile, 2% with the top | 0.31%; 1.33% | 0.30%; 1.03% VDD, 0.87% VSS over both levels | release-1.2-3, `make ir-total` | met |
@@ -88,21 +85,9 @@ What changed, by level:
   and reads the extraction again between rounds. Spare cells at both
   levels (`runs/spare-cells.rst`).
 
-Open:
-
-- The top's routing check: four corner spacing items on M2 and M3 from the
-  ECO stage's routing of 255 nets around its 47 hold buffers. The stage's
-  router holds every other net's wiring as obstructions and does not check
-  convex corners against them (`runs/array-eco-5.rst`); `release-1.2-2`'s
-  ECO, with 15 hold buffers, left none. The next step is to route the
-  flagged nets again with their held neighbours free.
-- `signoff run --release` at the top, once it signs off.
-- One `make signoff` from an empty build folder at one commit:
-  `release-1.2-3` started from an empty folder at e577f60 and ran again at
-  566c02c and afea93d, which changed only the top's ECO stage; every stage
-  up to the routed top was taken over as up to date by content.
-- `runs/signoff.csv` holds `release-1.2-3`'s figures for both levels; the
-  top's come from the run that failed routing.
+Open: nothing in `signoff/pending`. Noticed: flat setup +5.7 ps (tile
+(3, 1) `lane_count` into X1) ends in a 134 ps delay cell that the top's ECO
+hold repair added (`hold10991`), and leaves 0.7 ps over its target.
 
 ## Release 1.1: the counter clear ECO
 
