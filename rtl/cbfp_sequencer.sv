@@ -3,7 +3,9 @@
 // in the last five advances. Issue, hazard and op_ready are registers worked
 // out one cycle ahead from the next state of P and of the index history, so
 // the late op_acc and op_valid inputs pass only a compare and a mux. It also
-// keeps both stall registers and carries out the clear of all accumulators.
+// keeps both stall registers and carries out the clear of all accumulators,
+// which takes no new operation while pending and completes once P and T1 to
+// X2 are empty, so that an operation in P issues ahead of it.
 
 module cbfp_sequencer #(
   parameter  int ACCUMULATORS = 16,
@@ -58,6 +60,7 @@ module cbfp_sequencer #(
   logic [HISTORY-1:0]    new_match;
   logic [HISTORY-1:0]    port_match;
   logic                  issue_allowed;
+  logic                  take_allowed;
   logic                  new_noop;
   logic                  new_hazard;
   logic                  new_issue;
@@ -138,12 +141,13 @@ module cbfp_sequencer #(
   end
 
   // clear of all accumulators
-  assign clear_done = clear_pending && !pipeline_busy;
+  assign clear_done = clear_pending && !port_valid && !pipeline_busy;
   assign next_clear = clear_request || clear_pending && !clear_done;
 
   // Nothing issues into a held edge, which the first stall register
-  // announces one cycle ahead.
-  assign issue_allowed = !next_clear && !stall_first;
+  // announces one cycle ahead, and P takes nothing while a clear is pending.
+  assign issue_allowed = !stall_first;
+  assign take_allowed = issue_allowed && !next_clear;
 
   // next state for a new operation
   assign new_noop = op_code == CODE_NOOP;
@@ -177,7 +181,7 @@ module cbfp_sequencer #(
       port_issue <= next_issue;
       issue_valid <= next_issue_valid;
       hazard <= next_hazard;
-      op_ready <= enable && issue_allowed && !next_hazard;
+      op_ready <= enable && take_allowed && !next_hazard;
       clear_pending <= next_clear;
     end
   end

@@ -1056,7 +1056,6 @@ module cbfp_array_tb;
     end
 
     port.model_stop();
-    port.latency_bounds = 1'b0;
     port.valid_policy = VALID_ALWAYS;
     if (delay < 0) begin
       port.play(base, base + 3, result_base, 1'b1);
@@ -1093,7 +1092,6 @@ module cbfp_array_tb;
       cleared_after = second_empty ? 3 : 0;
     $display("operations %3d clk cycles after the clear request: the clear came after %0d of them", delay,
              cleared_after);
-    port.latency_bounds = 1'b1;
   endtask
 
   // The clear cannot end while the hold keeps an update in flight
