@@ -68,7 +68,11 @@ module cbfp_handshake (
     .data_synchronized (request_seen)
   );
 
-  assign access = request_seen && !acknowledge;
+  // A compute reset clears acknowledge while the fabric, which sees the
+  // reset two hclk edges later, may still hold request and load hrdata from
+  // response_data. No access starts in reset, so the data stays held until
+  // the fabric has dropped the request.
+  assign access = request_seen && !acknowledge && compute_reset_n;
 
   always_ff @(posedge clk) begin
     if (!compute_reset_n) begin

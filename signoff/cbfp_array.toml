@@ -183,7 +183,7 @@ reason = "held by the fabric side while its request is high; the compute side re
 [[crossing]]
 scheme = "qualified"
 from = ["handshake.response_data"]
-reason = "held by the compute side while its acknowledge is high; the fabric side loads it only on the synchronized acknowledge"
+reason = "loaded once a request, never in the compute reset, and held until the fabric side has dropped its request; the fabric side loads it only on the synchronized acknowledge while its request is high"
 
 # Release 1.2's goals: 10% below release 1.1's 134.25 mW on the same workload,
 # 16 tiles included, with 5 ps of setup and hold slack kept.
