@@ -332,7 +332,8 @@ array-signoff: array-gds
 flat_inputs = build/signoff/cbfp_tile/layout/final.v build/signoff/cbfp_tile/parasitics/$(1).spef \
   build/signoff/cbfp_array/layout/final.v build/signoff/cbfp_array/parasitics/$(1).spef
 
-# Both corners run, and a miss at either fails.
+# Setup and hold at SS and hold at FF; both corners run, and a miss at
+# either fails.
 flat-timing:
 	status=0; \
 	scripts/flat_timing.sh SS $(call flat_inputs,SS) || status=1; \

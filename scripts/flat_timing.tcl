@@ -7,17 +7,18 @@ foreach name {FLAT_CORNER TILE_NETLIST TILE_SPEF ARRAY_NETLIST ARRAY_SPEF FLOW_H
   }
 }
 set corner $::env(FLAT_CORNER)
+# Hold is checked at both corners: at SS the tiles' views carry only the
+# latest clock-to-output, so only flat timing judges hold across the
+# boundaries there.
 switch $corner {
   SS {
-    set check setup
-    set delay max
+    set checks {setup max hold min}
   }
   FF {
-    set check hold
-    set delay min
+    set checks {hold min}
   }
   default {
-    puts "FLAT FAIL: corner $corner is neither SS (setup) nor FF (hold)"
+    puts "FLAT FAIL: corner $corner is neither SS (setup and hold) nor FF (hold)"
     exit 1
   }
 }
@@ -400,23 +401,6 @@ foreach clock [all_clocks] {
 set flat_loaded 1
 if {[info exists flat_load_only]} return
 
-# all paths
-set worst [worst_slack -$delay]
-set total [total_negative_slack -$delay]
-if {abs($worst) > 1e6} {
-  puts "FLAT FAIL: no constrained $check path"
-  exit 1
-}
-report_checks -path_delay $delay -group_path_count 20 -sort_by_slack -fields {input_pin slew cap fanout} -digits 1 > $folder/$check.rpt
-if {$check eq "setup"} {
-  puts [format "flat setup WNS %.1f TNS %.1f" $worst $total]
-} else {
-  puts [format "flat hold WNS %.1f" $worst]
-}
-if {$worst < 0} {
-  lappend flat_failures [format "%s WNS %.1f ps" $check $worst]
-}
-
 # boundary crossings
 # Tile to tile means a path that passes from one tile into its neighbour,
 # over a feedthrough or straight across the channel.
@@ -447,26 +431,46 @@ set crossings [list \
   "top to tile" [list -from $top_registers -to $tile_registers] \
   "tile to top" [list -through $tile_outputs -to $top_registers] \
   "tile to tile" [list -through $neighbour_inputs]]
-set report $folder/crossing_$check.rpt
-file delete $report
-foreach {crossing options} $crossings {
-  set ends [find_timing_paths -path_delay $delay {*}$options -group_path_count 5]
-  if {![llength $ends]} {
-    puts "flat $check $crossing: no paths"
-    continue
+foreach {check delay} $checks {
+  # all paths
+  set worst [worst_slack -$delay]
+  set total [total_negative_slack -$delay]
+  if {abs($worst) > 1e6} {
+    puts "FLAT FAIL: no constrained $check path"
+    exit 1
   }
-  set worst_end [lindex $ends 0]
-  foreach end $ends {
-    if {[get_property $end slack] < [get_property $worst_end slack]} {
-      set worst_end $end
+  report_checks -path_delay $delay -group_path_count 20 -sort_by_slack -fields {input_pin slew cap fanout} -digits 1 > $folder/$check.rpt
+  if {$check eq "setup"} {
+    puts [format "flat setup WNS %.1f TNS %.1f" $worst $total]
+  } else {
+    puts [format "flat hold WNS %.1f" $worst]
+  }
+  if {$worst < 0} {
+    lappend flat_failures [format "%s WNS %.1f ps" $check $worst]
+  }
+
+  # boundary crossings
+  set report $folder/crossing_$check.rpt
+  file delete $report
+  foreach {crossing options} $crossings {
+    set ends [find_timing_paths -path_delay $delay {*}$options -group_path_count 5]
+    if {![llength $ends]} {
+      puts "flat $check $crossing: no paths"
+      continue
     }
-  }
-  set slack [get_property $worst_end slack]
-  puts [format "flat %s %s WNS %.1f: %s to %s" $check $crossing $slack \
-    [get_full_name [get_property $worst_end startpoint]] [get_full_name [get_property $worst_end endpoint]]]
-  report_checks -path_delay $delay {*}$options -group_path_count 5 -sort_by_slack -fields {input_pin slew cap fanout} -digits 1 >> $report
-  if {$slack < 0} {
-    lappend flat_failures [format "%s %s WNS %.1f ps" $check $crossing $slack]
+    set worst_end [lindex $ends 0]
+    foreach end $ends {
+      if {[get_property $end slack] < [get_property $worst_end slack]} {
+        set worst_end $end
+      }
+    }
+    set slack [get_property $worst_end slack]
+    puts [format "flat %s %s WNS %.1f: %s to %s" $check $crossing $slack \
+      [get_full_name [get_property $worst_end startpoint]] [get_full_name [get_property $worst_end endpoint]]]
+    report_checks -path_delay $delay {*}$options -group_path_count 5 -sort_by_slack -fields {input_pin slew cap fanout} -digits 1 >> $report
+    if {$slack < 0} {
+      lappend flat_failures [format "%s %s WNS %.1f ps" $check $crossing $slack]
+    }
   }
 }
 
