@@ -61,7 +61,7 @@ if {![info exists ::timing_view]} {
 set_load 4 [all_outputs]
 
 # The cells' own limit at the slow corner applies to every net, and the
-# tiles' views hold their inputs to 60 ps. A limit of 150 ps on every net
+# tiles' views hold their inputs to 120 ps. A limit of 150 ps on every net
 # had repair at global route put buffers over the tiles' middles, beyond
 # the legalizer's reach of 100 rows (DPL-0036).
 set_max_transition 320 [current_design]
