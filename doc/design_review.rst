@@ -41,8 +41,8 @@ R6    A counter read was in its handshake when      serious   Held data register
       same way.                                               Each reset's minimum length (40 ns) covers a
                                                               round trip in both clocks.
 R7    During a compute reset a control write got    serious   Every access that crosses into the compute    ``test=reset_compute``
-      OKAY and took effect after the reset, and a             domain while it is in reset gets ERROR, one
-      second write held ``hreadyout`` low for the             in wait states included.
+      OKAY and took effect after the reset, and a             domain while the fabric sees it in reset
+      second write held ``hreadyout`` low for the             gets ERROR, one in wait states included.
       whole reset.
 R8    X1 carried the wire from tile (3,3) to the    serious   Lanes send their redundant sign count and     placed and routed timing of X1 and
       control column and a four-level 6-bit                   the top takes the minimum, split into X1 (a   X2 (``placed-loop-paths``,

@@ -107,12 +107,12 @@ Both resets are active low and may be asserted at any time, alone or
 together. Each must be held long enough for the reset synchronizers and one
 handshake round trip between the clocks.
 
-=============  ======  ===============================================  ===============================
+=============  ======  ===============================================  ===============================================
 Reset          Clock   Release                                          Minimum length
-=============  ======  ===============================================  ===============================
-``rst_n``      clk     at any time, since it is synchronized inside     40 ns (40 cycles of ``clk``)
+=============  ======  ===============================================  ===============================================
+``rst_n``      clk     at any time, since it is synchronized inside     40 ns (20 cycles of ``hclk``, 39.3 of ``clk``)
 ``hresetn``    hclk    synchronously to ``hclk``, as AHB-Lite requires  40 ns (20 cycles of ``hclk``)
-=============  ======  ===============================================  ===============================
+=============  ======  ===============================================  ===============================================
 
 ``rst_n`` goes only to two-flop synchronizers in the control column, one
 for each clock. The constraints bound its wire to them to 500 ps and check

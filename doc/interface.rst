@@ -96,11 +96,11 @@ drain right after an update of ``k``                       waits as above, then 
                                                            that update, with ``e_r`` from the update's
                                                            ``E_k``
 update right after a drain of ``k``                        waits as above, then starts from empty
-clear while operations are in flight                       issue stops, the operations in flight complete,
-                                                           and then all accumulators are empty. Operations
-                                                           in P issue after the clear.
-clear against an operation in P                            the order is free, and the operation lands
-                                                           before or after the clear
+clear while operations are in flight                       the operations in flight complete, and then all
+                                                           accumulators are empty
+clear against an operation in P                            the operation issues ahead of the clear and
+                                                           lands before it. P takes nothing new until the
+                                                           clear completes.
 ``core_stall`` against ``op_valid``                        ``op_ready`` is already low in the cycle before
                                                            a held edge, so nothing is lost or doubled
 counter clear against a counter event in the same cycle    the clear wins. The counter is 0 after that
@@ -177,44 +177,46 @@ Address  Name           Kind  Fields                                       Reset
 0x000    ``ID``         RO    [31:16] 0xCBF0, [15:8] revision 0x02,        0xCBF002nn
                               [7:0] ``ACCUMULATORS``
 0x004    ``CONTROL``    RW    [0] enable, [1] clear (write 1 to start,     0
-                              reads 1 until the clear is done)
-0x008    ``STATUS``     RO    [0] busy (an operation in P, T1 to X2 or     0
-                              Q), [1] held (the array is held this cycle)
+                              writing 0 has no effect, reads 1 until the
+                              clear is done)
+0x008    ``STATUS``     RO    [0] busy (an operation in P, a no-operation  0
+                              included, T1 to X2 or Q), [1] held (the
+                              edge that ends this cycle is held)
 0x010    ``ISSUED``     RW    operations issued, drains included, no-ops   0
                               excluded
 0x014    ``DRAINS``     RW    drains issued                                0
 0x018    ``HAZARDS``    RW    cycles in which P holds an operation that    0
-                              the hazard rule keeps back, held cycles
-                              excluded
+                              the hazard rule keeps back (also while a
+                              clear is pending), held cycles excluded
 0x01C    ``STALLS``     RW    held cycles                                  0
 0x020    ``SATURATED``  RW    saturated result components                  0
 =======  =============  ====  ===========================================  ==========
 
 Every register but ``ID`` lives in the compute domain. The enable bit is
-held there only, and resets with ``rst_n``. ``hresetn`` leaves it
-unchanged, and a read of ``CONTROL`` fetches it. Clearing the enable bit
-stops new operations from being taken, and an operation already in P still
-issues. Writes to ``ID`` and ``STATUS`` never cross, so they get OKAY and
-change nothing, even during a compute reset. Bits of ``CONTROL`` above 1
-are ignored and read as 0.
+held there only, and resets with ``rst_n``. ``hresetn`` leaves it unchanged,
+and a read of ``CONTROL`` fetches it. Clearing the enable bit stops new
+operations from being taken, and an operation already in P still issues. An
+``ID`` read and a write to ``ID`` or ``STATUS`` never cross, so they get
+OKAY with no wait state, even during a compute reset, and the writes change
+nothing. Bits of ``CONTROL`` above 1 are ignored and read as 0.
 
 An access to a compute-domain register crosses the clock boundary by a
-request and acknowledge handshake with the data held, and takes a few wait
-states (about eight ``hclk`` cycles). A write to a counter crosses in the
-same way as a write to ``CONTROL``, with the same wait states, and gets
-ERROR while the compute domain is in reset as the fabric sees it (see
-Resets). ``ID``, writes to ``ID`` and ``STATUS``, and ERROR responses stay
-in the fabric domain.
+request and acknowledge handshake with the data held, and takes 5 to 7 wait
+states at the rated clocks, the most when it follows another such access
+directly. A write to a counter crosses in the same way as a write to
+``CONTROL``, with the same wait states, and gets ERROR while the compute
+domain is in reset as the fabric sees it (see Resets). ``ID``, writes to
+``ID`` and ``STATUS``, and ERROR responses stay in the fabric domain.
 
 The counters are 32 bits and wrap. A write of any value to any of the five
-sets all five to 0 at the same ``clk`` edge, and its write data is not
-used. The five then count over one window, which keeps ratios between them
-exact (saturated components per drain, for example). They are cleared
-together because clearing them one at a time, at about eight ``hclk``
-cycles for each access, would start the first and the last window about
-64 ns, or 63 ``clk`` edges, apart. In revision 0x01 a write to a counter
-was dropped with OKAY, and the counters could be zeroed only by a compute
-reset, which also empties the array and clears the enable bit.
+sets all five to 0 at the same ``clk`` edge, and its write data is not used.
+``ISSUED`` and ``DRAINS`` count at the edge at which the operation issues
+into T1, ``HAZARDS`` and ``STALLS`` at the edge that ends the counted cycle,
+and ``SATURATED`` two edges after the drain's result enters Q. A drain in
+flight at a counter clear is therefore counted in ``DRAINS`` before it and
+its saturated components after it. In revision 0x01 a write to a counter was
+dropped with OKAY, and the counters could be zeroed only by a compute reset,
+which also empties the array and clears the enable bit.
 
 An ERROR response has the usual two cycles, first ``hreadyout`` low with
 ``hresp`` high, then both high.
@@ -232,11 +234,10 @@ cycles, in which the master may already start a transfer. The compute
 domain needs no copy of ``hresetn``, because the handshake recovers from a
 fabric reset by itself (see below).
 
-Each reset must be held low for at least 40 ns, which is 20 cycles of
-``hclk`` and, rounded up, 40 of ``clk``. That covers the reset
-synchronizers and one handshake round trip in both clocks. Control outputs
-are defined from the third edge of their own clock after the reset is
-asserted.
+Each reset must be held low for at least 40 ns (20 cycles of ``hclk``, 39.3
+of ``clk``). That covers the reset synchronizers and one handshake round
+trip in both clocks. Control outputs are defined from the third edge of
+their own clock after the reset is asserted.
 
 ``rst_n`` alone
   P, every pipeline stage and Q are emptied and every accumulator is marked
@@ -245,8 +246,10 @@ asserted.
   reset and software sets the enable bit again. On the fabric side, an
   access to a compute-domain register, read or write, gets ERROR when its
   address phase comes between the second ``hclk`` edge after ``rst_n`` falls
-  and the time the fabric sees the reset end. An access that was already in
-  wait states gets ERROR too. An access that starts in the first four
+  and the time the fabric sees the reset end. An access still in wait states
+  after the second ``hclk`` edge after ``rst_n`` falls gets ERROR too, and
+  one whose wait states end by that edge gets OKAY, a read with its value
+  from before the reset. An access that starts in the first four
   ``hclk`` cycles after ``rst_n`` rises may get either ERROR or OKAY, and
   later ones get OKAY. ``ID`` reads are answered throughout.
 

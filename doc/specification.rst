@@ -203,9 +203,11 @@ Q      top    result port register (``res_valid``, ``res_exp``,
               ``res_data``)
 =====  =====  ===========================================================
 
-A drain accepted at edge 0 without a hazard is in Q at edge 6, and the
-register file takes it at edge 7. Behind an update of its accumulator it
-waits five cycles in P, is in Q at edge 11 and is taken at edge 12.
+An update leaves the pipeline at the edge that writes its ``E_k``, and a
+drain at the edge that loads its result into Q. A drain accepted at edge 0
+without a hazard is in Q at edge 6, and the register file takes it at
+edge 7. Behind an update of its accumulator it waits five cycles in P, is in
+Q at edge 11 and is taken at edge 12.
 
 The earlier plan gave the drain a result register of its own in D, which
 put the worst case at edge 13 as seen by the register file. We removed
@@ -253,9 +255,15 @@ will be empty or issue at that edge. The port register's data flops load on
 Clear
 ~~~~~
 
-A clear of all accumulators stops issue, waits until no operation is in
-T1 to X2, and then marks every accumulator empty. Operations in P wait and
-issue after the clear.
+While a clear of all accumulators is pending, P takes no new operation.
+The operation already in P issues ahead of the clear, subject only to the
+hazard rule and held edges, and the clear waits for it as for any operation
+in T1 to X2. The clear completes at the edge that ends its first pending
+cycle with no operation in P (a no-operation included) and none in T1 to
+X2. Every accumulator is marked empty at that edge, and ``CONTROL`` bit 1
+reads 0 from then on. That edge may be held, so a clear completes while the
+array is held once P and T1 to X2 are empty. An operation in P issues only
+at an unheld edge, so with one in P the clear waits for the array to resume.
 
 Timing budgets
 --------------
@@ -732,6 +740,11 @@ One change followed, for a failing path. Stage R missed setup by
 copy for each column (``rtl/cbfp_exponent.sv``, ``g_column``). The copies
 load the same value at the same edge as the register did, so no cycle of
 the design moves, and ``make function`` passed on the change.
+
+Release 1.3 changes ``cbfp_handshake`` and ``cbfp_sequencer`` in the
+control column, for two tests that failed on release 1.2: a read ending
+as ``rst_n`` falls, and a drain taken just before a clear lands
+(``runs/release-1.3.rst``). The tile's RTL is release 1.2's.
 
 Counter clear ECO
 -----------------

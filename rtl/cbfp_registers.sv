@@ -56,8 +56,8 @@ module cbfp_registers (
   end
 
   // counters
-  // A write to any counter sets all five to 0 at the same edge, so that they
-  // count over one window, and an event in that cycle is not counted.
+  // A write to any counter sets all five to 0 at the same edge, and an
+  // event in that cycle is not counted.
   assign counter_clear = access && access_write
     && access_address >= ADDRESS_ISSUED && access_address <= ADDRESS_SATURATED;
 
