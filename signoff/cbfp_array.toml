@@ -33,6 +33,13 @@ files = ["tb/cbfp_bench_pkg.sv", "tb/cbfp_ahb_master.sv", "tb/cbfp_port_agent.sv
 plusargs = ["+test=rotate", "+test=stall", "+test=reset"]
 timescale = "1ns/1ps"
 
+# Directed runs on reads cut by the compute reset and on drains that meet a clear
+[[extra_bench]]
+top = "cbfp_reset_read_tb"
+files = ["tb/cbfp_bench_pkg.sv", "tb/cbfp_ahb_master.sv", "tb/cbfp_port_agent.sv", "tb/cbfp_reset_read_tb.sv"]
+plusargs = ["+test=reset_read", "+test=clear_drain"]
+timescale = "1ns/1ps"
+
 # The chains carry no data in functional mode, so the compute chains' ends
 # have a token 10 ps outside there (the fabric chain has the bus's budget).
 [[timing.port]]
