@@ -117,3 +117,21 @@ rotate-add or a drain: the multipliers then recompute a product that no
 mux selects. ``tb/cbfp_operand_hold_tb.sv`` was run on such a change
 (the T1 operand registers loaded on every update) and passed, as expected.
 Sign-off's proof replaces such a mutant only when it ends within its time.
+
+Release 1.3
+-----------
+
+Release 1.3 changes ``cbfp_handshake`` and ``cbfp_sequencer``, and the top's
+bench gains ``tb/cbfp_reset_read_tb.sv`` as an extra bench
+(``test=reset_read``, ``test=clear_drain``). ``make function`` at cc9aa97,
+in ``make ci`` from a fresh clone, caught 27 of 30 and 17 of 20. The six
+survivors are the kinds above, in code that release 1.3 leaves as it was:
+draws 6 (an accumulator gate's clock inverted), 9 (SATURATED's gate held
+open), 11 (draw 10's constant in ``align_imag`` of tile (3, 1)), 95 (a
+tile's reset of its stage valid bits), 99 (the fabric request and
+``hresetn``) and 105 (a drain or no-op taken as an update). The draw put
+three control mutants in the two changed modules, and the bench caught all
+three:
+``issue_allowed`` inverted in ``take_allowed`` (``test=ahb``),
+``pipeline_busy`` stuck at 0 in ``clear_done`` (``test=clear``) and
+``acknowledge`` stuck at 1 (``test=ahb``).
