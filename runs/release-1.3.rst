@@ -85,3 +85,115 @@ Both benches ran under ``signoff run signoff/cbfp_array.toml --only
 bench`` (15 of 15 items on release 1.3's RTL, 14 of 15 on release 1.2's)
 and, for the extra bench, which signoff runs only under coverage and
 mutants, under a scratch configuration that names it as the bench.
+
+How the release was built
+-------------------------
+
+``release-1.3-1``
+    A fresh clone with an empty build folder. ``make tile-final`` started
+    at 10d6368 and was stopped in the tile's floorplan when the RTL
+    changes landed; ``make array-gds`` then ran from cfca87d (eight
+    threads). While it ran the clone moved to 7ccd134, whose comment
+    change in ``rtl/cbfp_registers.sv`` landed before the top's synthesis
+    started, and then to cc9aa97, which changes no flow input (the bench
+    and its configuration).
+    ``make signoff SIGNOFF_FLAGS=--record`` at cc9aa97 started beside it in
+    the same folder: each stage is keyed on its inputs' content and command
+    line and locked while it runs (``flow/run_stage.sh``), so both makes
+    took turns and ``make signoff`` found the tile and the top up to date
+    as the other make finished them. Its step times therefore include the
+    waits (tile-final 3972 s, array-gds 9282 s; the top from RTL to GDS
+    took 2 hours 14 minutes, 5_2_route 83 minutes of it). ``signoff run
+    --release`` then ran at both levels in the same folder, each with its
+    own ``--out``, at ceff6fc, which adds only both rows of
+    ``runs/signoff.csv``.
+
+The tile came out as in release 1.2 (SIGNOFF PASS, 27 checks, 5.6082 mW,
+setup +18.04 ps, hold +14.23 ps). The top's ECO stage left +18.71 ps of
+setup and +13.02 ps of hold on its own extraction; its first corner round
+routed four nets again (``clknet_leaf_2_clk``, ``net11048``,
+``exponent/_1012_``, ``net5754``) and its second found no marker between
+a routed net and another.
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS cbfp_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  routing      6 of 6 items passed, 819 s
+    PASS  drc          3 of 3 items passed, 4269 s
+    SIGNOFF PASS cbfp_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  =============  ===============
+Top figure                  release 1.2    release 1.3
+==========================  =============  ===============
+power, with 16 tiles        98.961 mW      99.109 mW
+setup, SS                   +8.73 ps       +18.75 ps
+hold, FF                    +13.3 ps       +13.02 ps
+hold, SS                    +13.05 ps      +13.76 ps
+port skew at SS             36.6 ps        42.7 ps
+wire length                 193,882 um     199,000 um
+cell area                   2,204.1 um2    2,210.9 um2
+==========================  =============  ===============
+
+The worst setup path is now ``exponent/x1_row[4]`` into the column copy
+``exponent/g_column[3].copy_shift[1]``; release 1.2's, the issue code into
+tile (3, 3), reads more. The top's hold is least on a scan path inside the
+result register at FF (``data[35]`` to ``data[37]``'s scan input) and on
+``sequencer/issue_acc[3]`` into ``tracking/t1_acc[3]`` at SS. Why setup
+gained 10 ps over release 1.2 in a run of the same flow was not analysed;
+the RTL change moves the clear's terms, and placement then differs.
+
+Project checks
+--------------
+
+From the same ``make signoff`` (its fourth phase; all 12 steps passed, in
+334 minutes of wall time including the waits above) and ``make handoff
+HANDOFF_BUILD=`` on the same databases:
+
+=================================  ==================================================  =========================
+Check                              Result                                              Run
+=================================  ==================================================  =========================
+scan shift through every chain     top: PASS, 21 chains, each shifted through (2536 s)  ``make array-scan-shift``
+                                   tile: PASS, 4 chains                                 ``make tile-scan-check``
+four-state reset simulation        PASS                                                ``make four-state``
+flat timing, SS                    setup +18.7 ps (tile to top +28.7 ps), hold          ``make flat-timing``
+                                   +13.5 ps (top to tile +63.3 ps), PASS
+flat timing, FF                    hold +5.7 ps (tile (0, 0) ``s_sign[1]`` into         ``make flat-timing``
+                                   ``result/g_column[0].data[31]``), PASS
+IR over both levels                1.030% VDD, 0.874% VSS, PASS                         ``make ir-total``
+skew over all flops                99.0 ps at SS, 75.6 ps at FF, PASS                   ``make array-skew``
+final targets                      tile 57.3% (0.27 points of spares), SLVT 0.1% and    ``make final-targets``
+                                   2.0%, PASS
+hand-off views                     outlines, pins and pin order equal release 1.1's,    ``make handoff``
+                                   52 of 52 read-back checks, PASS
+=================================  ==================================================  =========================
+
+Flat hold at SS is new in ``make flat-timing``. It was seen to fail once on
+a bad input: the same run's netlists and SS extraction with the top's SDC
+plus ``set_clock_uncertainty -hold 50`` on ``clk`` gave ``FLAT FAIL at SS:
+hold WNS -28.5 ps`` and exit 1.
+
+Flat hold at FF fell from +7.9 ps (``release-1.2-4``) to +5.7 ps, on a
+tile output into the result register, and ``make array-skew`` reads
+99.0 ps at SS against 100 ps (92.2 ps in ``release-1.2-4``). Both pass and
+neither was analysed further.
+
+Release runs
+------------
+
+At ceff6fc, which adds both rows of ``runs/signoff.csv`` to cc9aa97, in the
+same build folder, each with its own ``--out`` and beside the checks
+above::
+
+    SIGNOFF PASS cbfp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's ``--release`` run had passed 26 checks with DRC still running
+when this record was written.
+
+Open
+----
+
+- The top's ``signoff run --release`` verdict (above).
+- Nothing in ``signoff/pending``.

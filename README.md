@@ -9,14 +9,77 @@ back to the register file rounded and saturated. It is built on ASAP7 at
 the top level `cbfp_array`. Its AHB-Lite registers are at revision 0x02,
 in which a write to any event counter zeroes all five.
 
-![Routed cbfp_array, release 1.2](runs/release-1.2_cbfp_array_routed.png)
+![Routed cbfp_array, release 1.3](runs/release-1.3_cbfp_array_routed.png)
 
-The routed top of release 1.2, M2 to M6 over the cells: 16 tiles in a 4x4
+The routed top of release 1.3, M2 to M6 over the cells: 16 tiles in a 4x4
 array, the control column west of it and the port and result registers in
-the south strip (`release-1.2-3`). The routed tile is in
-`runs/release-1.2_cbfp_tile_routed.png`, and the spare cells of both levels
-in `runs/release-1.2_cbfp_tile_spares.png` and
-`runs/release-1.2_cbfp_array_spares.png`.
+the south strip (`release-1.3-1`). The routed tile, which release 1.3
+leaves as release 1.2 built it, is in `runs/release-1.2_cbfp_tile_routed.png`.
+
+## Release 1.3: control column repairs
+
+Release 1.3 mends two faults of the top's control logic and lays the top
+out again from RTL. The tile's RTL, flow and constraints are release 1.2's,
+and its sign-off figures are the same.
+
+- A read ending as `rst_n` fell could end OKAY with the reset value, since
+  the compute reset cleared the handshake's acknowledge while the fabric's
+  request was still high and the compute side loaded the response bus
+  again from registers in reset. No access now starts in the compute reset
+  (`rtl/cbfp_handshake.sv`), so a read that ends OKAY returns the value
+  from before the reset (`test=reset_read`).
+- A drain taken just before a clear stayed in P while the clear was
+  pending, and reached the register file 16 edges after it was taken. The
+  operation in P now issues ahead of the clear, P takes nothing new until
+  the clear completes, and the clear waits for P and T1 to X2 to empty
+  (`rtl/cbfp_sequencer.sv`; `doc/specification.rst`, Clear). The locked
+  bench's `test=clear` checks the drain latency bound, and
+  `test=clear_drain` sweeps a clear over a drain in three cases.
+- `make flat-timing` checks hold at SS as well as at FF.
+
+Both faults' tests fail on release 1.2's RTL and pass on release 1.3's
+(`runs/release-1.3.rst`). The layout is a new run of the unchanged flow,
+so no ECO script or patch is needed beyond the flow's own ECO stage.
+
+Release 1.3 is signed off at commit cc9aa97 (build `release-1.3-1`): one
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of cc9aa97 ran all
+12 steps and passed them all, with SIGNOFF PASS at `cbfp_tile` (27 checks)
+and `cbfp_array` (29 checks). The clone's build folder started empty; the
+tile's stages and the top's layout had been built in it by `make
+array-gds` at the commits before, whose flow inputs cc9aa97 leaves as they
+were, and `make signoff` found them up to date by content
+(`runs/release-1.3.rst`). `signoff run --release` at ceff6fc, in the same
+build folder with its own `--out`, passed at `cbfp_tile` (28 checks); at
+`cbfp_array` it had passed 26 checks with DRC still running when this
+README was written, and until its verdict is recorded here it is open.
+`make ci` passed at cc9aa97 from a fresh clone with an empty HOME (6 of 6
+steps, 1014 s). Nothing is pending in `signoff/pending`.
+
+| target | limit or goal | release 1.2 | release 1.3 | run | state |
+|---|---|---|---|---|---|
+| power, array with 16 tiles | 120.8 mW | 98.96 mW | 99.11 mW | release-1.3-1 | met |
+| power, tile | 6.94 mW | 5.608 mW | 5.608 mW | release-1.3-1 | met |
+| setup slack, tile, SS | +5 ps | +18.0 ps | +18.0 ps | release-1.3-1 | met |
+| hold slack, tile, FF | +5 ps | +14.2 ps | +14.2 ps | release-1.3-1 | met |
+| setup slack, top, SS | +5 ps (limit 0) | +8.7 ps | +18.7 ps on the tiles' views (`exponent/x1_row[4]` into a column copy of the shift) | release-1.3-1 | met |
+| hold slack, top | +5 ps (limit 0) | +13.1 ps | +13.0 ps at FF (scan path in the result register), +13.8 ps at SS | release-1.3-1 | met |
+| port skew, clock slew, top | 50.85 ps, 60 ps | 36.6 ps, 31.8 ps | 42.7 ps at SS, 37.5 ps | release-1.3-1 | met |
+| routing rules, top | none | pass | pass (6 of 6 items) | release-1.3-1 | met |
+| flat setup across the tiles, SS | +5 ps | +5.7 ps | +18.7 ps (tile to top +28.7 ps, lane count of tile (3, 0) into X1) | release-1.3-1, `make flat-timing` | met |
+| flat hold across the tiles, SS | +5 ps | not checked | +13.5 ps (top to tile +63.3 ps) | release-1.3-1, `make flat-timing` | met |
+| flat hold across the tiles, FF | +5 ps | +7.9 ps | +5.7 ps (tile (0, 0) `s_sign[1]` into the result register) | release-1.3-1, `make flat-timing` | met |
+| skew over all flops of both levels | 100 ps | 92.2 ps at SS, 68.8 ps at FF | 99.0 ps at SS, 75.6 ps at FF | release-1.3-1, `make array-skew` | met |
+| static IR drop | 0.5% tile, 2% with the top | 0.30%; 1.03% VDD, 0.87% VSS | 0.30%; 1.03% VDD, 0.87% VSS | release-1.3-1, `make ir-total` | met |
+| tile utilization, SLVT share | 57% within 0.5, 28% | 57.3%; tile 0.1%, top 1.4% | 57.3%; tile 0.1%, top 2.0% | release-1.3-1, `make final-targets` | met |
+| DRC, LVS, equivalence, bench, gate simulation, mutants | pass | pass | both levels pass; top mutants 27 of 30 and 17 of 20 | release-1.3-1 | met |
+| scan, four-state reset | every chain shifts; pass | pass | tile 4 chains; top 21 chains, each shifted through; four-state pass | release-1.3-1 | met |
+| outlines, pins, pin order | release 1.1's | equal, 52 of 52 read-back checks | equal at both levels; 52 of 52 read-back checks | release-1.3-1, `make handoff HANDOFF_BUILD=` | met |
+
+Open: the top's `signoff run --release` verdict (above). Noticed: flat
+hold at FF is +5.7 ps against +5 ps, on a tile output into the result
+register, and the skew over both levels' flops reads 99.0 ps at SS against
+100 ps in `make array-skew` (83.2 ps in the flat session's own count).
+Both pass and were not tuned.
 
 ## Release 1.2: power recovery respin
 
@@ -229,10 +292,9 @@ and `signoff run --only lock,design,bench,coverage,mutants` on
 `signoff/cbfp_array.toml` (the extra bench's directed runs included)
 while the tile is placed beside them, then holds the placed tile to the
 floorplan and scan targets and runs `signoff run --early` at both levels.
-Each step's log is in `build/ci_steps/`. From a fresh clone at e577f60
+Each step's log is in `build/ci_steps/`. From a fresh clone at cc9aa97
 with an empty HOME and an empty build folder it passed 6 of 6 steps in
-13.1 minutes (785 s), beside the tile's synthesis and clock tree at eight
-threads. Other targets:
+16.9 minutes (1014 s), beside the tile's detailed route at eight threads. Other targets:
 
 | target | what it does |
 |---|---|
@@ -244,9 +306,9 @@ threads. Other targets:
 | `make ir-total`, `make final-targets`, `make flat-timing`, `make array-skew` | the project's own sign-off checks, one at a time |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order and scan chains of both levels, each read back by the tool that integration uses (`make handoff-check`), and both levels' outlines, pins and pin order compared with release 1.1's (`flow/handoff/release-1.1/`) |
 
-Releases 1.0 and 1.1 build in a clean checkout of their own commits
-(b0e39d1 and ad212a3) with `make signoff`, and their views with `make
-handoff` there.
+Releases 1.0, 1.1 and 1.2 build in a clean checkout of their own commits
+(b0e39d1, ad212a3 and 45b46e5) with `make signoff`, and their views with
+`make handoff` there.
 
 Every stage of the flow keeps its database under `build/` and is redone
 only when its inputs' content changes. `build/` may be a link to a cache
