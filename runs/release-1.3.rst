@@ -188,12 +188,12 @@ same build folder, each with its own ``--out`` and beside the checks
 above::
 
     SIGNOFF PASS cbfp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-
-The top's ``--release`` run had passed 26 checks with DRC still running
-when this record was written.
+    PASS  drc          3 of 3 items passed, 4433 s
+    SIGNOFF PASS cbfp_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Open
 ----
 
-- The top's ``signoff run --release`` verdict (above).
 - Nothing in ``signoff/pending``.
+- Flat hold at FF (+5.7 ps), the skew over both levels at SS (99.0 ps) and
+  the top's setup gain over release 1.2 were not analysed (above).

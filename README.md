@@ -49,9 +49,8 @@ tile's stages and the top's layout had been built in it by `make
 array-gds` at the commits before, whose flow inputs cc9aa97 leaves as they
 were, and `make signoff` found them up to date by content
 (`runs/release-1.3.rst`). `signoff run --release` at ceff6fc, in the same
-build folder with its own `--out`, passed at `cbfp_tile` (28 checks); at
-`cbfp_array` it had passed 26 checks with DRC still running when this
-README was written, and until its verdict is recorded here it is open.
+build folder with its own `--out`, then passed at both levels (`cbfp_tile`
+28 checks, `cbfp_array` 30 checks).
 `make ci` passed at cc9aa97 from a fresh clone with an empty HOME (6 of 6
 steps, 1014 s). Nothing is pending in `signoff/pending`.
 
@@ -75,7 +74,7 @@ steps, 1014 s). Nothing is pending in `signoff/pending`.
 | scan, four-state reset | every chain shifts; pass | pass | tile 4 chains; top 21 chains, each shifted through; four-state pass | release-1.3-1 | met |
 | outlines, pins, pin order | release 1.1's | equal, 52 of 52 read-back checks | equal at both levels; 52 of 52 read-back checks | release-1.3-1, `make handoff HANDOFF_BUILD=` | met |
 
-Open: the top's `signoff run --release` verdict (above). Noticed: flat
+Open: nothing. Noticed: flat
 hold at FF is +5.7 ps against +5 ps, on a tile output into the result
 register, and the skew over both levels' flops reads 99.0 ps at SS against
 100 ps in `make array-skew` (83.2 ps in the flat session's own count).
