@@ -63,7 +63,8 @@ both high. ``op_ready`` comes from a register and never depends on
   issue there
 
 The operation's fields are sampled only at that edge. No operation is lost
-or taken twice, whatever ``core_stall`` does.
+or taken twice, whatever ``core_stall`` does. ``op_acc`` must be below
+``ACCUMULATORS`` on every operation but a no-operation.
 
 Result port
 ~~~~~~~~~~~
@@ -251,7 +252,8 @@ their own clock after the reset is asserted.
   one whose wait states end by that edge gets OKAY, a read with its value
   from before the reset. An access that starts in the first four
   ``hclk`` cycles after ``rst_n`` rises may get either ERROR or OKAY, and
-  later ones get OKAY. ``ID`` reads are answered throughout.
+  later ones get OKAY. An access that gets ERROR leaves every register as
+  the reset leaves it. ``ID`` reads are answered throughout.
 
 ``hresetn`` alone
   From the first ``hclk`` edge at which ``hresetn`` is low the slave is
